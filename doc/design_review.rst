@@ -1,0 +1,224 @@
+Cedar-WBM design review
+=======================
+
+Before design work began, the plan was reviewed by readers who had only
+the requirements and the plan. They worked concrete cases through it and
+recomputed its budgets, and each finding below comes with the case that
+fails. The plan was fixed for every finding, no requirement was eased, and
+a finding stays open until the test or run that covers it passes.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 4 30 8 30 22 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A 512-byte last frame arrives about 141 cycles into the landing of a
+       2048-byte frame. The write path is busy until cycle 268, so the
+       short frame waits 128 cycles against a header latency of 12.
+     - high
+     - Header latency is counted from the later of the frame's arrival
+       edge and the edge after the previous frame's last accepted write.
+       The next frame is translated while the current one lands, so no gap
+       is left.
+     - Workload run with mixed frame sizes, including short frames right
+       behind full ones, reporting ``header_cycles`` over all frames.
+     - open
+   * - 2
+     - The synchronizer was counted from the end word's sampling edge,
+       but the pointer moved only after the input register and the
+       repeater stage. At the worst clock phase the chain took 12 to 14
+       cycles.
+     - high
+     - The pointer moves one ``rx_clk`` cycle after the end word, and the
+       frame-store read and alignment run beside the lookup and page-map
+       read. The chain is 9 cycles and a full landing 265.
+     - Workload run long enough for the 106.25 and 105 MHz clocks to
+       drift through every phase, reporting the largest
+       ``header_cycles``.
+     - open
+   * - 3
+     - An 8-page grant arrives in the cycle of a frame's lookup. Its eight
+       page-map writes hold the single port, and the header latency
+       reaches 21 cycles.
+     - medium
+     - Translation reads have priority on the page map's port over grant
+       writes and report reads.
+     - Run with commands and grants arriving during sustained traffic on
+       the same port.
+     - open
+   * - 4
+     - The free list is empty, with head and tail on word 100. One
+       release goes into the tail's combining register, the head then
+       prefetches word 100 from memory and hands out a stale page that is
+       still in use.
+     - high
+     - The head prefetches only words that the tail has written, and pops
+       from the combining register when both are on the same word.
+     - Free-list pipeline model, and a bench run that drains the free
+       list and refills it one release at a time.
+     - open
+   * - 5
+     - With every partition input registered, ``bw_ready`` low for one
+       cycle is seen a cycle late. A beat is taken as sent and 8 bytes are
+       lost, and an XFER_RDY word can be lost the same way.
+     - medium
+     - A ready input drives the hold enable of its output register and
+       skid buffer directly. This is the one exception to registered
+       partition ports.
+     - Runs with random backpressure on ``bw_ready``,
+       ``mac_xrdy_ready`` and ``cmd_rsp_ready``, checking every byte and
+       word.
+     - open
+   * - 6
+     - ``rx0_rst_n`` pulses while slot 0 is landing. The receive side
+       restarts with four free slots and writes a new frame into slot 0
+       while the core reads it. A core reset alone makes the read pointer
+       jump by several Gray codes, and the credits go wrong.
+     - high
+     - A one-sided reset flushes the frame-store crossing in both
+       directions. Pointers move one step at a time, a started landing
+       ends with one empty last beat, and a core reset returns one credit
+       per occupied slot. Crossings are bounded by ``set_max_delay`` with
+       hold cut, not by clock groups.
+     - Reset of each domain alone in mid-traffic (each receive port with
+       ``bw_ready`` held low, the core with all slots full, the ring
+       during an access), each followed by an access in the first cycle
+       after it, with credits counted.
+     - open
+   * - 7
+     - After a core reset alone the free list reloads all 4,096 pages
+       while the flash back end still holds 200 from before. Their later
+       releases put duplicates on the list, and a port's held count goes
+       below zero and wraps.
+     - high
+     - A core reset invalidates every page outside the free list. The
+       back end shares ``core_rst_n`` and does not release pages from
+       before it. Held counts stop at zero, and a release below zero is
+       dropped and counted.
+     - Core-reset run with a back-end model that keeps the rule, ending
+       with 4,096 free pages and all held counts at zero.
+     - open
+   * - 8
+     - A frame lost to a bad CRC leaves its burst incomplete, and without
+       an abort the port runs out of exchange indices. If an abort freed
+       the index at once, a late frame of the old exchange (same OX_ID
+       from another initiator) would land in the new exchange's page.
+     - high
+     - An abort command is added on ``cmd_*``. Frames are matched on S_ID
+       as well as OX_ID, and an index is given out again only after every slot
+       occupied at the abort has been translated.
+     - Page-ownership model with abort, and bench runs of an abort during
+       landing, a bad-CRC frame followed by an abort, and a stale frame
+       after its index is reused.
+     - open
+   * - 9
+     - A 2,112-byte payload wraps inside its 2 KB slot and lands with its
+       first 64 bytes overwritten and good status. A frame that starts
+       inside its burst and ends past it writes into a page slot left from
+       the previous burst.
+     - medium
+     - The receive side stops writing at 512 words and drops an oversize
+       frame whole. Translation checks that RO is at least the burst start
+       and that RO plus the length is at most the burst end.
+     - Runs with an oversize frame and with a frame that ends past its
+       burst, each dropped, counted and credited.
+     - open
+   * - 10
+     - An aborted page is reported and released while a frame is still
+       landing in it with ``bw_ready`` held low. Pushing the release gives
+       the page two owners, dropping it leaks the page, and stalling the
+       shared queue starves the other three ports.
+     - medium
+     - A page is reported only after it has left ``infl_*``. A release
+       that still hits an in-flight page is parked in a one-entry register
+       of its port and counted, and the queue does not stall.
+     - Release-check pipeline model, and a bench run with a back end that
+       releases early.
+     - open
+   * - 11
+     - At 2,200 by 570 um a partition has 631,000 um2 outside its
+       memories. About 3,500 scan flops and 12,500 other cells need about
+       420,000 um2 once placed, which is 66% rather than 52%.
+     - high
+     - Utilization is the placed cell area over the core less the
+       memories, held to 52% within 2 points by the project's script. The
+       first estimate becomes 2,400 by 600 um and a die of 2,750 by 2,750
+       um, to be replaced by the first synthesis times 1.2.
+     - Placement of the partition from its first synthesis, with the
+       utilization script in CI.
+     - open
+   * - 12
+     - The top has no ``rx_clk`` registers, so the partition's hold arcs
+       at ``mac_rx_*`` include its receive-tree insertion. The top then
+       adds about 1 ns of hold delay on 148 inputs, and a partition budget
+       taken from the top's figures misses by about 0.9 ns in flat timing.
+     - medium
+     - The partition absorbs the hold at its receive inputs, whose
+       registers sit on a short branch of its ``rx_clk`` tree, so its
+       abstract's hold arcs are about zero. The budget table is checked
+       against flat timing.
+     - Flat timing of both levels on extracted parasitics, with every
+       partition port against its budget in all four placements.
+     - open
+
+A second review of the fixed plan found four more cases, and the plan was
+fixed for each of them.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 30 8 30 22 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 13
+     - After an abort, a frame that is already translated can write into
+       a page that has been freed and given out again. The page needed to enter
+       ``infl_*`` only before the frame's first write, so the abort's
+       report could leave first. The page is then released, pushed and
+       granted to another port before the frame writes into it.
+     - high
+     - Both pages of a frame are published in ``infl_*`` in the cycle that
+       translation accepts the frame, and held until its last write is
+       accepted or its landing is flushed. Aborted-page reports wait until
+       every accepted frame of the exchange has landed.
+     - Directed bench case.
+     - open
+   * - 14
+     - Frames that arrive during a core reset lose their credits, and the
+       port can hang.
+     - high
+     - The receive side owes one credit for each credited frame that it
+       drops during a core reset, and returns it after the reset. An
+       ``rx_clk`` reset restarts the MAC's count at four with no credit
+       for the flushed slots, as the interface specification states.
+     - Core reset with four credited frames on the wire.
+     - open
+   * - 15
+     - When the tail is one lap ahead of the head, the free list pops from
+       the wrong register.
+     - high
+     - Word addresses are compared together with their wrap bits. The
+       head pops from the combining register only on the same word in the
+       same lap.
+     - Pop, release and pop after a reset, in the bench and in the
+       free-list pipeline model.
+     - open
+   * - 16
+     - A core reset during a register access leaves the ring node waiting
+       indefinitely.
+     - medium
+     - A core in-reset flag synchronized to ``ring_clk`` ends the pending
+       access with an error status on the ring. The node answers busy
+       until both sides of the crossing are idle.
+     - Core reset during a ring access, followed by an access.
+     - open

@@ -1,0 +1,794 @@
+Cedar-WBM plan
+==============
+
+Cedar-WBM manages the write buffer of a four-port Fibre Channel target
+adapter. For each FCP write from the command processor it sizes a
+transfer-ready from the free buffer pages and the exchange's page quota.
+The data frames that follow are placed by relative offset (RO) into 4 KB
+buffer pages through the exchange's page map, and a receive credit goes
+back to the port's MAC as each frame leaves its slot. The flash back end
+later releases the pages, and they return to a free list of 4,096 pages.
+
+The block is built in IHP SG13G2 at 105 MHz as a top level and one port
+partition, which is hardened once and placed four times. This document is
+the specification of both levels, with the floorplan and clocking. What is
+seen at the ports and registers is given in the interface specification,
+and you should take the ports, fields, registers and ordering rules from
+there.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Targets
+   * - top
+     - ``cedar_wbm``
+     - the die
+     - ``signoff/cedar_wbm.limits.toml``
+   * - port partition
+     - ``wbm_port``
+     - ``u_port0`` to ``u_port3``
+     - ``signoff/wbm_port.limits.toml``
+
+Port P of the interface is served by ``u_portP``, and port 0 is placed
+northmost.
+
+The number of concurrent exchanges per port is ``EXCHANGES`` in the package
+``wbm_pkg``. It is 32, and any value from 16 to 64 is accepted after trial
+synthesis. Change it in the package only and not at an instance, because
+the four copies of a hardened partition share one netlist. The context and
+page-map memories are sized for 64 exchanges (RX_ID has 6 bits), so a
+change of ``EXCHANGES`` moves only the per-exchange registers and their
+multiplexers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 105 MHz
+     - 9.524 ns
+     - all logic not listed below
+   * - ``rx0_clk`` to ``rx3_clk`` (partition pin ``rx_clk``)
+     - 106.25 MHz
+     - 9.412 ns
+     - receive side of one port
+   * - ``ring_clk``
+     - 25 MHz
+     - 40 ns
+     - register-ring node
+
+The six clocks are asynchronous to each other. Timing is signed off at the
+slow corner (1.08 V, 125 C) with maximum RC and 5% OCV, and hold is also
+checked at the fast corner. Uncertainty is 0.3 ns for setup and 50 ps for
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en`` and ``test_mode``
+   * - ``func``
+     - as in the table above
+     - 0
+   * - ``shift``
+     - every clock at 20 MHz (50 ns)
+     - 1
+
+No capture mode is timed on its own.
+
+Each domain has an active-low reset (``core_rst_n``, ``rx0_rst_n`` to
+``rx3_rst_n`` and ``ring_rst_n``, at the partition ``core_rst_n`` and
+``rx_rst_n``). It is asserted asynchronously and released through a
+two-stage synchronizer in its domain. ``test_mode`` holds the internal
+resets released during shift. A reset of one domain alone drops what that
+domain holds, and no port accepts a transfer while the logic behind it is
+in reset. The outcome at the ports is given in the interface
+specification, section Resets. The mechanisms behind it are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Mechanism
+   * - ``rxP_rst_n`` alone
+     - The frame-store crossing is flushed in both directions. The receive
+       side raises its in-reset flag and holds it until the core side's
+       flushed flag comes back. The core side stops reading the frame
+       store, ends a landing that has started with one beat that has
+       ``bw_last`` set and no byte enables, and sets its read pointer to
+       the synchronized write pointer. The MAC restarts with four credits,
+       and no credit is returned for the flushed slots.
+   * - ``core_rst_n`` alone
+     - The core side holds its in-reset flag until the receive side has
+       flushed. The receive side frees each occupied slot and owes one
+       credit for it and for each credited frame that arrives and is
+       dropped during the reset. It returns them after the reset, so the
+       MAC again holds four. Every page outside the free list is
+       invalidated and the free list reloads all 4,096 pages. The flash
+       back end shares the reset and drops its pages without releasing
+       them.
+   * - ``ring_rst_n`` alone
+     - ``ring_out_*`` stays idle, and an access in flight is ended on the
+       core side without a write.
+   * - ``core_rst_n`` during a ring access
+     - A core in-reset flag, synchronized to ``ring_clk``, lets the ring
+       node answer the pending access with an error status and then answer
+       busy until both sides of the crossing are idle.
+
+In all of these cases the Gray pointers of the frame store move one step
+at a time and do not jump to a reset value, which keeps the partner's
+count right. Held-page counts stop at zero.
+
+Units
+-----
+
+.. list-table:: Port partition ``wbm_port``
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - receive side (``rx_clk``)
+     - input registers, header parser, slot write control, slot
+       descriptors, credit return
+   * - frame store
+     - two two-port 1024x32 memories, even words in one and odd words in
+       the other
+   * - exchange table
+     - per-exchange state in registers, context memory, command intake,
+       completion reports
+   * - translation
+     - RX_ID lookup and checks, page-map access, buffer address
+   * - write path
+     - frame-store reads, byte aligner, skid buffer, ``bw_*`` port
+   * - transfer-ready builder
+     - XFER_RDY header and payload words on ``mac_xrdy_*``
+   * - port registers
+     - configuration and counters behind the register bus
+
+.. list-table:: Top ``cedar_wbm``
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - page allocator
+     - free list of 4,096 pages with head prefetch and tail
+       write-combining
+   * - quota arbiter
+     - per-port page limits and held-page counts, round-robin grants
+   * - page-release queue
+     - release FIFO, in-flight check in one cycle, push to the free list
+   * - register-ring node
+     - ring protocol on ``ring_clk``, request and acknowledge crossing to
+       ``core_clk``, register bus to each partition
+   * - command dispatch
+     - command bus to the partitions, merge of their reports onto
+       ``cmd_rsp_*``
+   * - read-return stages
+     - the adapter's two register stages for the 144-bit read-return bus
+
+SRAMs, clock gates and synchronizers are instantiated through wrapper
+modules (``wbm_sram_*``, ``wbm_clock_gate``, ``wbm_sync`` and
+``wbm_reset_sync``). Clock gates sit on the per-exchange registers, the
+slot descriptors and the counters, with ``scan_en`` on the gate's test
+pin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - frame store
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 2 per partition
+     - port A writes on ``rx_clk``, port B reads on ``core_clk``, address
+       {slot, word[8:1]}
+   * - exchange contexts
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1 per partition
+     - 4 words for each of 64 exchanges
+   * - page maps
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 1 per partition
+     - entry {valid, page[11:0]} at {exchange, RO[14:12]}
+   * - free list
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2 at the top
+     - four 16-bit entries per word, circular, banked by word address
+
+That makes 16 memories in the partitions and 2 at the top. The frame store
+has no collision logic. A slot is read only after its frame is complete
+and written only after its release has crossed back to ``rx_clk``, so one
+address is never read and written in the same cycle. ``A_DLY`` and
+``B_DLY`` are tied to 1 on all macros.
+
+Read margins
+~~~~~~~~~~~~
+
+The clock-to-output of each macro below is the data output's delay in the
+kit's slow Liberty view (1.08 V, 125 C) at a 62 ps clock transition and a
+5 fF load, which is a flop placed at the pin. The smallest entries of the
+same tables are 7.41, 5.13, 6.25 and 6.42 ns. The late derate of 5% is
+applied to the clock-to-output. The setup time is that of the scan flop
+``sg13g2_sdfrbpq_1`` at the same corner (0.34 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to output
+     - With 5% derate
+     - Left of 9.524 ns after 0.3 ns uncertainty
+     - Left after flop setup
+   * - 2P 1024x32 (frame store)
+     - 7.45 ns
+     - 7.82 ns
+     - 1.41 ns
+     - 1.07 ns
+   * - 1P 256x32 (contexts)
+     - 5.17 ns
+     - 5.42 ns
+     - 3.80 ns
+     - 3.46 ns
+   * - 1P 512x16 (page maps)
+     - 6.28 ns
+     - 6.59 ns
+     - 2.63 ns
+     - 2.29 ns
+   * - 1P 512x64 (free list)
+     - 6.45 ns
+     - 6.77 ns
+     - 2.45 ns
+     - 2.11 ns
+
+The frame store leaves about 1 ns, so its outputs go straight into flops
+placed at its pins. The other memories allow at most one small gate level
+before their capture flops, because the rest of the margin is needed for
+the wire from the pin and the clock skew to the macro.
+
+Data flow
+---------
+
+The sequence below is normal operation. The rules at each step are in the
+interface specification, sections Write command, Bursts, Landing, Release
+and Abort.
+
+#. A write command arrives on ``cmd_*``, and the top forwards it on a
+   shared bus to the addressed partition.
+#. The partition takes the lowest free exchange index, which becomes the
+   RX_ID, writes the exchange's four context words and asks the quota
+   arbiter for pages.
+#. The quota arbiter grants pages round-robin over the ports and within
+   each port's limit, and the allocator pops them from the free list. The
+   partition writes them into the page map and the transfer-ready builder
+   sends the XFER_RDY frame. Every burst starts on a 4 KB boundary of RO,
+   so the page slot is RO[14:12] and the page offset RO[11:0].
+#. A data frame arrives on ``mac_rx_*`` at one word per ``rx_clk`` cycle.
+   The header parser decodes the six header words into a slot descriptor
+   as they pass, and the payload goes into one of four 2 KB slots. The
+   header is not stored in the slot.
+#. One ``rx_clk`` cycle after the end word, with the descriptor complete,
+   the slot's write pointer moves and crosses to ``core_clk`` in Gray code
+   through a two-stage synchronizer. Landing is store-and-forward, so no
+   byte of a dropped frame reaches the buffer.
+#. Translation looks up the exchange in registers and reads one page-map
+   entry, or two if the frame crosses a page. Its reads have priority on
+   the page map's single port over grant writes and report reads. The
+   frame-store reads and the byte shift (RO[2:0]) need only the slot and
+   the offset, so they start in the lookup's cycle. The next frame is
+   translated while the current one lands, and back-to-back frames leave
+   no gap on ``bw_*``.
+#. The slot is freed when its last word has been read, and its credit is
+   returned on ``mac_credit``. When a burst has landed, each filled page
+   is reported on ``cmd_rsp_*`` and the next burst is requested. Each
+   release on ``rel_*`` is checked against the port's in-flight pages in
+   one cycle and pushed onto the free list.
+
+Latency and throughput
+----------------------
+
+Header latency and landing time are defined in the interface
+specification, section Latency and throughput. Both are counted from the
+later of the first ``core_clk`` edge after the end word is sampled and the
+edge after the previous frame's last write is accepted. The header chain
+is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - write pointer moves, one ``rx_clk`` cycle after the end word
+     - 1
+   * - synchronizer, with up to one cycle of phase
+     - 3
+   * - lookup and checks, page-map read, capture, buffer address (the
+       frame-store read and alignment run beside them)
+     - 4
+   * - output register at the partition pin
+     - 1
+   * - total, against 12
+     - 9
+
+A 2048-byte payload at an offset that is not a multiple of 8 needs 257
+beats, so its last write is accepted 9 + 256 = 265 cycles after the start,
+against the limit of 280.
+
+At 4GFC one transmission word takes 40 bits at 4.25 Gbaud, or 9.412 ns. A
+full frame with its SOF, six header words, 512 payload words, CRC, EOF and
+six idle words is 527 words, or 4,960 ns, which is 521 core cycles. Each
+port therefore drains its slots at 521 / 265 = 1.97 times the line rate.
+
+You can read both figures from the workload run of the testbench, which
+prints ``FIGURE land_cycles N`` and ``FIGURE header_cycles N``, each the
+largest value over all frames of the run. The limits hold them to 280 and
+12.
+
+Port budgets
+------------
+
+.. list-table:: Top-level budgets
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - west
+     - ``macP_rx_*``
+     - ``rxP_clk``
+     - 4.2 ns
+     -
+   * - west
+     - ``macP_credit``
+     - ``rxP_clk``
+     -
+     - 4.3 ns
+   * - west
+     - ``macP_xrdy_*``
+     - ``core_clk``
+     - 4.2 ns
+     - 4.3 ns
+   * - east
+     - ``bwP_*``
+     - ``core_clk``
+     - 3.8 ns
+     - 3.8 ns
+   * - north
+     - ``cmd_*``, ``cmd_rsp_*``, ``rel_*``
+     - ``core_clk``
+     - 5.2 ns
+     - 5.2 ns
+   * - north
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns
+     - 16 ns
+   * - north
+     - ``rr_out_*``
+     - ``core_clk``
+     -
+     - 4.8 ns
+   * - south
+     - ``rr_in_*``
+     - ``core_clk``
+     - 4.8 ns
+     -
+   * - all
+     - all ports in ``shift``
+     - all clocks at 50 ns
+     - 20%
+     - 20%
+
+Every partition port is registered inside the partition, so no
+combinational path runs from one partition pin to another. The one
+exception is a ready input (``bw_ready``, ``mac_xrdy_ready``,
+``rsp_ready``), which drives only the hold enable of its output register
+and skid buffer, because a registered ready would lose a beat. The
+partition's budgets are derived from the top's in the partition port budget
+table, and flat timing on extracted parasitics must show that each holds in
+all four placements. The top has no ``rx_clk`` registers, so the partition
+absorbs the hold margin at its receive inputs itself. Its input registers
+sit on a short branch of the ``rx_clk`` tree at the west edge, and its
+abstract's hold arcs there are about zero.
+
+Floorplan
+---------
+
+::
+
+                 north: clocks, cmd_*, rel_*, ring_*, rr_out_*
+   +---+----------------------------------------------------+----------+
+   |   | free list RAM0 RAM1 (R0, pins south), allocator,   |          |
+   |   | quota arbiter, release queue, ring node, dispatch  |          |
+   |   +----------------------------------------------------+          |
+   | w | u_port0   receive, translation         write path  |  spine   |
+   | e |   [MAP][CTX][     FS0      ][     FS1      ]  (MX)  |          |
+   | s +----------------------------------------------------+          | east:
+   | t | u_port1                                            | rr stage | bw0
+   |   +----------------------------------------------------+          | to bw3
+   |   | u_port2                                            | rr stage |
+   |   +----------------------------------------------------+          |
+   |   | u_port3                                            |          |
+   +---+----------------------------------------------------+----------+
+                 south: rr_in_*, scan and test
+
+The four partitions are stacked from north to south in port order, all in
+R0, so that one abstract serves all four slots and the west and east pin
+orders repeat at the partition pitch. The pin orders are given in the
+integration notes. The channels between partitions are plain and 20 um
+wide, below the 30 um allowed. A strip 30 um wide along the west edge
+holds the top's port buffers for the MAC interfaces.
+
+Inside a partition the memories form one strip along the south edge,
+mirrored (MX) so that their pins face north into the logic band. From west
+to east they are the page map, the contexts, FS0 and FS1. The receive side
+and translation sit at the west end near the MAC pins and the small
+memories. The write path and its output registers sit at the east end
+beside FS1, which gives the 64-bit read data the shortest run to
+``bw_*``. Only the receive side's write word crosses the partition, through
+one repeater register stage.
+
+Partition size
+~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area after placement (scan flops and
+placement repair included, no fill) over the partition's core area less
+the memories' footprints. The project's script holds it to 52% within 2
+points, because sign-off's figure counts the memories too. The footprints
+are the SIZE of each macro's LEF in the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Per partition
+     - Area
+   * - 2P 1024x32
+     - 685.49 x 385.37 um
+     - 2
+     - 528,335 um2
+   * - 1P 256x32
+     - 416.64 x 118.78 um
+     - 1
+     - 49,488 um2
+   * - 1P 512x16
+     - 236.80 x 191.34 um
+     - 1
+     - 45,309 um2
+   * - total
+     -
+     - 4
+     - 623,132 um2
+
+The strip of memories is 2 x 685.49 + 416.64 + 236.80 = 2,024 um long,
+which leaves about 376 um of a 2,400 um partition for halos and the ends
+of the logic band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Flops
+     - Cells
+     - Area after synthesis
+     - Area placed
+     - Core needed at 52%
+     - Outline
+   * - first estimate
+     - 3,500
+     - 16,000
+     - 350,000 um2
+     - 420,000 um2 (x 1.2)
+     - 420,000 / 0.52 + 623,132 = 1,430,800 um2
+     - 2,400 x 600 um (51.4%)
+   * - from first synthesis
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+
+The first row is an estimate. When the first synthesis is in, you
+multiply its area by 1.2, fill in the second row, and derive the outline
+from that row.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Size
+   * - west to east
+     - west strip 30, partition 2,400, spine 300, edge margins 2 x 10
+     - 2,750 um
+   * - north to south
+     - four partitions 4 x 600, three channels 3 x 20, north strip 270
+       (free list 191 high, with halos and a row of logic), edge margins
+       2 x 10
+     - 2,750 um
+
+The north strip holds the two free-list memories side by side (2 x 784.48 =
+1,569 um wide and 191 um high) west of the spine's column, with the
+allocator, quota arbiter, release queue, ring node and command dispatch
+beside them. The top's 13,000 cells need about 340,000 um2 when placed, at
+the partition's average of 26 um2 per placed cell. The north strip, spine
+and west strip offer about 1,250,000 um2 outside the free-list memories.
+
+.. list-table:: Pins, with clocks and resets
+   :header-rows: 1
+
+   * - Edge
+     - Partition
+     - Top
+   * - west
+     - 74
+     - 296
+   * - east
+     - 402 (``bw_*`` 100, the rest to the spine)
+     - 400
+   * - north
+     - 0
+     - 378
+   * - south
+     - 0
+     - 164
+
+A partition edge of 600 um has about 1,428 tracks on each of Metal3 and
+Metal5 (0.42 um pitch), so the 402 east pins fit on both layers with room
+to spare.
+
+Spine
+~~~~~
+
+The spine is about 300 um wide and runs along the east side from the south
+edge to the north strip. It carries the read-return bus and its two
+register stages (at about a third and two thirds of the height), the
+buffer-write port buffers, the shared command and register buses, and each
+partition's reports, requests and in-flight lines. No memory sits under
+it. The four buffer-write ports cross it on Metal3 and Metal5. The
+free-list memories stay west of its column, so the read-return bus reaches
+the north edge without crossing a memory.
+
+The vertical wires at the spine's north end, counted from the partition
+port list, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - reports ``rsp_*``, 64 per partition
+     - 256
+   * - in-flight pages ``infl_*``, 52 per partition
+     - 208
+   * - read-return bus
+     - 144
+   * - register bus, 41 shared and 34 per partition
+     - 177
+   * - command bus, 76 shared and 2 per partition
+     - 84
+   * - page requests and grants, 12 shared and 7 per partition
+     - 40
+   * - scan chains, scan enable, test mode
+     - 12
+   * - core clock and reset
+     - 2
+   * - total
+     - 923
+
+The vertical layers are Metal2, Metal4 and TopMetal1. With the pitches of
+the kit's technology LEF, a 300 um spine has 300 / 0.48 = 625 tracks on
+each of Metal2 and Metal4 and 300 / 3.28 = 91 on TopMetal1, 1,341 in all.
+The wires take 69% of them, or 74% of Metal2 and Metal4 alone if the top's
+power stripes take TopMetal1. The first global routing of the top must
+confirm this share. If the spine overflows, it is widened before RTL
+freeze, and each 50 um adds about 220 tracks.
+
+Layers
+~~~~~~
+
+Partitions route signals on Metal1 to Metal5 and place their pins on
+Metal3 and Metal5 on the west and east edges. The top routes signals on
+Metal1 to TopMetal1 outside the partitions and none over them. TopMetal2
+carries power only.
+
+Power
+-----
+
+Each partition has Metal1 rails, Metal5 stripes that cross the memories'
+Metal4 supply straps (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with
+``VDDARRAY!`` joined to VDD), and TopMetal1 stripes that serve as its supply
+pins. The top has its own rails and Metal5 and TopMetal1 stripes outside
+the partitions. TopMetal2 stripes cover the whole die and connect down to
+the partitions' TopMetal1 pins.
+
+The static IR drop of a partition adds to that of the top above it, so the
+limit of 3% per rail is shared out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR drop per rail
+   * - partition
+     - 2.0%
+   * - top
+     - 1.0%
+   * - sum
+     - 3.0%
+
+Clock trees and crossings
+-------------------------
+
+Each partition builds its ``core_clk`` and ``rx_clk`` trees from its pins.
+The top drives the four ``core_clk`` pins from a trunk in the spine and
+balances its registers to the insertion delay that the partitions' timing
+views publish, so that registers on the two sides of a partition port are
+within 300 ps of each other. The memories' clock pins hang on the register
+tree, not on a separate macro tree. ``rxP_clk`` enters on the west edge
+next to its partition, and the top has no ``rx_clk`` registers.
+``ring_clk`` serves only the ring node in the north strip.
+
+A crossing between the asynchronous clocks is constrained by
+``set_max_delay -ignore_clock_latency`` of at most one period of the
+destination clock and by ``set_false_path -hold``. Clock groups are not
+used, because they remove the bound that sign-off requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Crossing
+     - Bound
+   * - ``rx_clk``
+     - ``core_clk``
+     - slot write pointers (Gray), slot descriptors held stable behind
+       them, in-reset and flushed flags
+     - 9.524 ns
+   * - ``core_clk``
+     - ``rx_clk``
+     - slot read pointers (Gray), in-reset and flushed flags
+     - 9.412 ns
+   * - ``ring_clk``
+     - ``core_clk``
+     - register request with its held address and data
+     - 9.524 ns
+   * - ``core_clk``
+     - ``ring_clk``
+     - acknowledge with held read data, core in-reset flag
+     - 40 ns
+
+Test
+----
+
+Every flop is a scan flop. Flops are swapped after the floorplan, and the
+chains are stitched by location after a first global placement, by a
+script on the database. A chain does not mix clock domains and does not
+end on a synchronizer's first stage. The scan ports are declared in the
+RTL at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Partition
+     - Top
+   * - 0 to 3
+     - ``core_clk``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - chain through the top's core flops and the same chain of
+       ``u_port0`` to ``u_port3`` in turn
+   * - 4
+     - ``rx_clk``
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - chains 4 to 7, the receive chains of ports 0 to 3
+   * - 8
+     - ``ring_clk``
+     -
+     - the ring node's flops
+
+In shift, all clocks run at 20 MHz and the ports are budgeted at 20% of
+the period each way. A scan shift simulation runs a pattern through each
+chain.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Handling
+   * - A release races a placement into the same page after an abort.
+     - Translation publishes both pages of a frame in ``infl_*`` in the
+       cycle that it accepts the frame, and holds them until the last
+       write is accepted or the landing is flushed. A page's PAGE or
+       ABORT_PAGE report waits until the page has left ``infl_*``, and
+       aborted-page reports wait until every accepted frame of the
+       exchange has landed. A release that still hits an in-flight page
+       comes from a faulty back end. It is parked in a one-entry register
+       of its port, pushed when the page leaves ``infl_*``, and counted. It
+       does not stall the shared queue.
+   * - A late frame of an aborted exchange lands in the pages of a new
+       exchange that reuses the index.
+     - The index is given out again only after every slot occupied at the
+       abort has been translated. Frames are matched on S_ID as well as
+       OX_ID.
+   * - A frame lost to a bad CRC leaves its burst incomplete.
+     - The command processor ends the exchange with an abort.
+   * - A frame arrives without credit.
+     - It is dropped whole and counted.
+   * - The free list is empty or a port is at its page limit.
+     - The burst is smaller or waits. A zero-page transfer-ready is not
+       sent.
+   * - A port has no free exchange index.
+     - The command is answered with a reject report rather than by
+       holding ``cmd_ready`` low, so one port cannot block commands for
+       the others.
+   * - The free list's tail is one lap ahead of its head.
+     - Head and tail word addresses are compared with their wrap bits.
+       The head prefetches only words that the tail has written, and pops
+       from the tail's combining register only on the same word in the
+       same lap.
+   * - Frames arrive during a core reset.
+     - The receive side owes a credit for each credited frame that it
+       drops and returns it after the reset.
+   * - A core reset falls during a register access.
+     - The ring node ends the access with an error status and answers
+       busy until both sides are idle.
+
+Protocol models
+---------------
+
+The page-ownership protocol (allocation, placement, report, release, abort
+and core reset) and the pipeline of the release check with the free list's
+head and tail are model-checked in Murphi before their RTL. ``make model``
+runs the models outside CI. The protocol models document gives their
+sizes, what they leave out, what they found and the decisions that went
+into this specification. Each counterexample is a testbench run.
+
+Verification
+------------
+
+The self-checking testbench of the top compares the design with a
+SystemVerilog reference model written from the interface specification and
+this document. Its run list, kept in the testbench, must cover each reset
+alone in mid-traffic with an access in the first cycle after it, each
+design review finding and each protocol model counterexample. One run is a
+sustained workload on all four ports that measures the latency figures
+above and gives the activity for power. A scan shift simulation, a short
+four-state simulation in which no control output is unknown after reset,
+and flat timing across both levels complete the checks beside sign-off.
+
+Freeze
+------
+
+The RTL is not yet frozen. The partition outline and the die outline
+above are estimates until the first synthesis replaces them, and they are
+fixed at RTL freeze, when the outline joins the limits of both levels.
