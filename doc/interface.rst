@@ -113,7 +113,10 @@ header words are:
      -
 
 The payload length is four bytes for each payload word, less the fill
-bytes. Payload byte ``k`` is byte ``3 - k % 4`` of payload word ``k / 4``,
+bytes. A frame whose end word is one of header words 0 to 4 has its header
+cut short. A frame that ends on header word 5 has no payload. A start word
+inside an unfinished frame ends that frame, which is dropped without being
+counted. Payload byte ``k`` is byte ``3 - k % 4`` of payload word ``k / 4``,
 counting bytes from bit 0. R_CTL, D_ID, CS_CTL, TYPE, SEQ_ID, DF_CTL and
 SEQ_CNT are not checked.
 
@@ -216,7 +219,8 @@ addresses, except where the frame crosses into its second page, whose first
 beat is word 0. The last beat of a frame has ``last`` set.
 
 A flushed landing (see resets) ends with a single beat that has ``last``
-set and ``be`` zero. No other beat has ``be`` zero.
+set and ``be`` zero, the address of the beat before it and data 0. No
+other beat has ``be`` zero.
 
 Command and reports, north, on ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,7 +308,8 @@ Command and reports, north, on ``core_clk``
      - oxid, rxid
    * - 1
      - REJECT: a command was refused
-     - oxid, rxid (for a write: the command's OX_ID and 0)
+     - oxid, rxid (the command's OX_ID, and its ``cmd_rxid`` for an abort
+       or 0 otherwise)
    * - 2
      - PAGE: a page of the transfer is filled
      - oxid, rxid, page, index, bytes
@@ -313,10 +318,12 @@ Command and reports, north, on ``core_clk``
      - oxid, rxid
    * - 4
      - ABORT_PAGE: a page of an aborted exchange is handed back
-     - oxid, rxid, page, index
+     - oxid, rxid, page, index (bytes is 0)
    * - 5
      - ABORT_DONE: the aborted exchange has ended, its index is free
      - oxid, rxid
+
+Fields that a kind does not use are 0.
 
 Page release, north, on ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +380,20 @@ status[3:0], node[7:0], addr[15:0]}`` and the second word is the data.
 their responses. ``status`` is 0 for success, 1 for an error (an unmapped
 address, or a reset during the access) and 2 for busy. This node's address
 is ``8'h21``. ``addr[10:8]`` selects port 0 to 3 (0 to 3) or the top (4),
-and ``addr[7:0]`` the register.
+and ``addr[7:0]`` the register. An address with ``addr[15:11]`` not zero, or
+a block above 4, is answered with status 1. A register that is not listed
+reads 0 with status 0.
+
+Packets for other nodes, and responses, pass through unchanged. A request
+for this node is taken off the ring and answered later with a response
+packet that carries the node, the request's address, op plus 8 and the
+status. Its data word is the read data for a successful read, and 0 for a
+write and for every error or busy answer. The response is sent in a cycle
+in which no word is being forwarded, and forwarded traffic may be delayed
+by one cycle behind it. A request that arrives while another is in
+progress is answered at once with status 2. A packet for this node with
+another op passes through unchanged, and a request whose data word does not
+follow in the next cycle is dropped without an answer.
 
 Read-return bus, on ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,8 +630,9 @@ Write command
 A write command for port P takes the lowest free exchange index below
 ``EXCHANGES`` (32) as its RX_ID and is answered with ACCEPT. A write with
 ``cmd_len`` 0, ``cmd_quota`` 0 or over 8, or with no free index, is
-answered with REJECT and counted in REJECTS. The exchange then asks for its
-first burst.
+answered with REJECT. Every rejected command (write, abort or unknown op)
+is counted in REJECTS. The exchange then asks for its first burst. An
+exchange counts in ACTIVE from its ACCEPT until its DONE or ABORT_DONE.
 
 Bursts
 ~~~~~~
@@ -648,7 +669,12 @@ frees its slot, and one credit is returned for it on ``macP_credit``.
 
 When every byte of a burst has landed, the exchange reports each page of
 the burst with PAGE, in page order. If bytes remain, it asks for the next
-burst. Otherwise it reports DONE, and its index is free again.
+burst. Otherwise it reports DONE, and its index is free again. The burst's
+range is closed as it completes, so a repeated frame of a finished burst
+is dropped (BAD_RANGE). When several exchanges of a port complete bursts
+at once, the lower index reports first. A duplicate frame that lands
+after DONE is not guarded against, and can count towards the next
+exchange on that index.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -665,7 +691,8 @@ Release
 ~~~~~~~
 
 A release puts the page back on the free list and takes one from the
-port's held count. The top takes one release in every cycle. A release
+port's held count. A parked release takes one from the held count when it
+is parked, and a dropped release changes nothing. The top takes one release in every cycle. A release
 whose page is in the port's ``infl_*`` entries is parked in a one-entry
 register for that port, counted in REL_PARKED, and pushed when the page
 leaves ``infl_*``. A release is dropped and counted in REL_DROPPED when
@@ -681,6 +708,13 @@ BAD_RXID). The exchange waits until every slot that was occupied at the
 abort has been translated, every frame of it that was already accepted has
 landed, and any grant in progress has ended. It then reports every page
 that it holds with ABORT_PAGE, reports ABORT_DONE, and frees its index.
+An abort that meets a pending page request waits for the grant, because a
+request cannot be withdrawn, and the granted pages come back as
+ABORT_PAGE with no XFER_RDY sent. An XFER_RDY already being sent is
+finished before ABORT_DONE. If a completed burst is waiting to be
+reported when the abort arrives, its pages are reported with PAGE first.
+If that was the last burst, the abort is then rejected, and otherwise it
+ends with ABORT_DONE alone.
 
 In-flight pages
 ~~~~~~~~~~~~~~~
@@ -715,6 +749,10 @@ low.
        credit for each freed slot and for each frame that arrived with a
        credit and was dropped, and returns them once the core side is out
        of reset, so that the MAC again holds four.
+       Credits for slots freed just before a core reset can still be
+       returned in the first two or three ``rxP_clk`` cycles of that
+       reset, because the receive side sees the reset through a
+       synchronizer.
    * - ``rxP_rst_n``
      - Resets the receive side of port P. The MAC starts again with four
        credits, and no credit is returned for the slots that are flushed.
@@ -723,14 +761,19 @@ low.
        ``be`` zero, and discards the frames that were waiting in slots.
        Exchanges keep their state, so their bursts stay incomplete until
        an abort ends them. The receive side drops arriving frames
-       (CLOSED_DROP) until the core side has flushed.
+       (CLOSED_DROP) until the core side has flushed, and returns a credit
+       for each that arrived with one, so that the MAC again holds four.
    * - ``ring_rst_n``
      - Leaves ``ring_out_*`` idle. A register access in flight is ended on
-       the core side, and no register is written by it.
+       the core side without an answer. A write that the core side had
+       already carried out is not undone.
    * - ``core_rst_n`` during a register access
      - The ring node answers the pending access with status 1 (error).
-       Later requests are answered with status 2 (busy) until both sides of
-       the crossing are idle again. The next access then works.
+       Requests are answered with status 2 (busy) from the assertion of
+       ``core_rst_n`` until 31 ``core_clk`` cycles after its release, and
+       until both sides of the crossing are idle again, which is about 8
+       ``ring_clk`` cycles in all. This holds after every core reset, with
+       or without an access in progress. The next access then works.
 
 Where requests meet
 -------------------
@@ -749,7 +792,11 @@ Where requests meet
      - Round-robin, starting after the port last served. One grant is
        given at a time.
    * - Commands for two ports
-     - Taken one at a time in the order of the ``cmd_*`` handshake.
+     - Taken one at a time in the order of the ``cmd_*`` handshake. The
+       top takes at most one command every two cycles, and a partition
+       one every three to seven.
+   * - An abort and a completed burst of the same exchange
+     - The burst's PAGE reports go first (see Abort).
    * - Reports of several ports
      - Merged round-robin. The order between ports is free, and the order
        within a port is kept.
