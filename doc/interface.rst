@@ -81,8 +81,11 @@ MAC receive, west, on ``rxP_clk``
      - one ``rxP_clk`` cycle high returns one receive credit
 
 There is no ready: the MAC sends at most one frame for each credit it holds.
-After ``rxP_rst_n`` the MAC holds four credits. Words with ``valid`` low are
-ignored, so a frame may have gaps.
+After ``rxP_rst_n`` the MAC holds four credits, and it may start a frame
+on the first ``rxP_clk`` edge after the reset ends. Words with ``valid``
+low are ignored, so a frame may have gaps. A frame that arrives with every
+slot full (the MAC has overrun its credits) is dropped, counted in
+NO_CREDIT, and earns no credit.
 
 A frame is six header words followed by one to 512 payload words. The
 header words are:
@@ -504,8 +507,9 @@ is seen and stays low for at least one cycle.
 Registers
 ---------
 
-Unlisted addresses read 0 and ignore writes. Counters are 16 bits, wrap,
-and read zero-extended. Every register is reset by ``core_rst_n``, except
+Unlisted addresses inside blocks 0 to 4 read 0 and ignore writes. Bits
+above a register's width read 0. Counters are 16 bits, wrap, and read
+zero-extended. Every register is reset by ``core_rst_n``, except
 where noted.
 
 .. list-table:: Port registers (block 0 to 3)
@@ -743,6 +747,8 @@ low.
      - Ends every exchange and empties every report, grant and release in
        flight. The free list is reloaded with all 4,096 pages, and
        ``rel_ready`` stays low until the reload is done (512 cycles). The
+reload puts page ``i`` at entry ``i``, so the first grants after a reset
+are pages 0, 1, 2 and so on, and the list is first in, first out. The
        flash back end shares this reset and drops, without releasing, every
        page that it was given before it. Each receive side frees its
        occupied slots and drops arriving frames (CLOSED_DROP). It owes one
@@ -764,9 +770,12 @@ low.
        (CLOSED_DROP) until the core side has flushed, and returns a credit
        for each that arrived with one, so that the MAC again holds four.
    * - ``ring_rst_n``
-     - Leaves ``ring_out_*`` idle. A register access in flight is ended on
-       the core side without an answer. A write that the core side had
-       already carried out is not undone.
+     - Leaves ``ring_out_*`` idle. A register access in flight is ended
+       without an answer. Its request crosses to ``core_clk`` through a
+       synchronizer, so a write whose request had reached the core side
+       before the reset is carried out, and one whose request had not is
+       dropped. Either outcome can follow a reset in the cycles after the
+       request's data word.
    * - ``core_rst_n`` during a register access
      - The ring node answers the pending access with status 1 (error).
        Requests are answered with status 2 (busy) from the assertion of

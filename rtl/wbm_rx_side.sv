@@ -51,21 +51,14 @@ module wbm_rx_side
   logic        in_err;
   logic [31:0] in_data;
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      in_valid <= 1'b0;
-      in_sof <= 1'b0;
-      in_eof <= 1'b0;
-      in_err <= 1'b0;
-    end else begin
-      in_valid <= mac_rx_valid;
-      in_sof <= mac_rx_sof;
-      in_eof <= mac_rx_eof;
-      in_err <= mac_rx_err;
-    end
-  end
-
+  // Keep the input registers out of reset, so that a word sampled on the
+  // edge that releases the internal reset still reaches the parser. The
+  // parser is in reset until then and ignores what they hold.
   always_ff @(posedge rx_clk) begin
+    in_valid <= mac_rx_valid;
+    in_sof <= mac_rx_sof;
+    in_eof <= mac_rx_eof;
+    in_err <= mac_rx_err;
     in_data <= mac_rx_data;
   end
 
