@@ -250,11 +250,11 @@ Command and reports, north, on ``core_clk``
    * - ``cmd_oxid``
      - in
      - 16
-     - OX_ID of the write
+     - OX_ID of the write (also with abort)
    * - ``cmd_sid``
      - in
      - 24
-     - S_ID of the initiator
+     - S_ID of the initiator (also with abort)
    * - ``cmd_len``
      - in
      - 24
@@ -705,8 +705,12 @@ the port's held count is 0 or its park register is already occupied.
 Abort
 ~~~~~
 
-An abort names the port and RX_ID. An abort of an index that is not
-active, or is already being aborted, is answered with REJECT. Otherwise no
+An abort names the port and RX_ID, and carries the OX_ID and S_ID of the
+write that it ends. An abort of an index that is not active, or is already
+being aborted, or whose exchange has another OX_ID or S_ID, is answered
+with REJECT. The identity check keeps an abort that was sent before its
+exchange's DONE was seen from ending the next exchange that took the same
+index. Otherwise no
 new frame of the exchange is accepted from then on (they count under
 BAD_RXID). The exchange waits until every slot that was occupied at the
 abort has been translated, every frame of it that was already accepted has
@@ -813,5 +817,5 @@ Where requests meet
      - A frame accepted before the abort lands; one accepted after it is
        dropped (BAD_RXID).
    * - A release and a grant on the free list in one cycle
-     - Both are served. Whether a released page is granted before older
-       free pages is free.
+     - Both are served. A page released into an empty list can be granted
+       from the next cycle on, never in the cycle of its release.

@@ -26,6 +26,8 @@ module wbm_exchange_control
   input  logic [EXCHANGES-1:0]              aborting,
   input  logic [EXCHANGES-1:0]              complete_ready,
   input  logic [EXCHANGES-1:0]              abort_ready,
+  input  logic [EXCHANGES-1:0][23:0]        xch_sid,
+  input  logic [EXCHANGES-1:0][15:0]        xch_oxid,
 
   // exchange table writes
   output logic                              identity_write,
@@ -168,6 +170,7 @@ module wbm_exchange_control
   logic              cancel_request;
   logic              command_index_ok;
   logic              command_abort_ok;
+  logic              command_identity_ok;
   logic              command_target_pending;
   logic              job_aborting;
   logic              busy_match;
@@ -212,7 +215,10 @@ module wbm_exchange_control
 
   // abort target checks
   assign command_index_ok = {1'b0, cmd_rxid} < (XID_W + 1)'(EXCHANGES);
-  assign command_abort_ok = command_index_ok && in_use[cmd_rxid[IDX_W-1:0]] && !aborting[cmd_rxid[IDX_W-1:0]];
+  // An abort must name the write it ends, or one sent before its DONE was
+  // seen would end the next exchange that took the same index.
+  assign command_identity_ok = xch_sid[cmd_rxid[IDX_W-1:0]] == cmd_sid && xch_oxid[cmd_rxid[IDX_W-1:0]] == cmd_oxid;
+  assign command_abort_ok = command_index_ok && command_identity_ok && in_use[cmd_rxid[IDX_W-1:0]] && !aborting[cmd_rxid[IDX_W-1:0]];
   assign command_target_pending = pending[cmd_rxid[IDX_W-1:0]];
   assign job_aborting = aborting[job_rxid[IDX_W-1:0]];
 

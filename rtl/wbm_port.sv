@@ -352,6 +352,8 @@ module wbm_port
     .aborting(aborting),
     .complete_ready(complete_ready),
     .abort_ready(abort_ready),
+    .xch_sid(xch_sid),
+    .xch_oxid(xch_oxid),
     .identity_write(identity_write),
     .identity_sid(identity_sid),
     .identity_oxid(identity_oxid),
