@@ -86,18 +86,12 @@ module wbm_ring_node
   logic [31:0]         target_rdata;
   logic [31:0]         ack_rdata;
 
-  // register the ring input
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      in_valid <= 1'b0;
-      in_sop <= 1'b0;
-    end else begin
-      in_valid <= ring_in_valid;
-      in_sop <= ring_in_sop;
-    end
-  end
-
+  // Keep the ring input registers out of reset, so that a header sampled
+  // on the edge that releases the internal reset is taken with its data
+  // word. The logic behind them is in reset until then.
   always_ff @(posedge ring_clk) begin
+    in_valid <= ring_in_valid;
+    in_sop <= ring_in_sop;
     in_data <= ring_in_data;
   end
 
