@@ -298,6 +298,8 @@ module wbm_write_path
     end
   end
 
+  // Load zero byte enables while idle, so that they are known from reset
+  // on, although the aligner's inputs are not reset.
   always_ff @(posedge core_clk) begin
     if (out_load) begin
       if (terminate_load) begin
@@ -309,7 +311,7 @@ module wbm_write_path
         out_data <= skid_data;
       end else begin
         out_addr <= aligned_addr;
-        out_be <= aligned_be;
+        out_be <= upstream_move ? aligned_be : 8'd0;
         out_data <= aligned_data;
       end
     end
