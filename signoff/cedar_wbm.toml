@@ -42,3 +42,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched on the placed database"
+
+# Scan ports in functional mode, a fifth of the period as in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]

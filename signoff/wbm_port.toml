@@ -33,3 +33,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched on the placed database"
+
+# Port budgets of the partition, from the partition port budget table
+[[timing.port]]
+name = ["mac_rx_*"]
+modes = ["func"]
+input_ns = [-0.6, 4.5]
+
+[[timing.port]]
+name = ["mac_credit"]
+modes = ["func"]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["mac_xrdy_valid", "mac_xrdy_last", "mac_xrdy_data*"]
+modes = ["func"]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["mac_xrdy_ready"]
+modes = ["func"]
+input_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["bw_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["rsp_ready"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["cmd_*", "rsp_*", "alloc_*", "infl_*", "reg_*"]
+modes = ["func"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 24.0]
+output_pct = [0.0, 24.0]
+
+[[timing.port]]
+name = ["mac_rx_*"]
+modes = ["shift"]
+input_ns = [-0.6, 12.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20

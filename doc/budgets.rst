@@ -1,0 +1,210 @@
+Partition port budgets
+======================
+
+The port partition ``wbm_port`` is hardened alone and placed four times, so
+it is timed against budgets at its own pins. Each budget is the top's budget
+at the die edge with the top's share added: the port buffers and wires that
+lie between the die edge and the partition pin, and the part of the cycle
+that the top's own logic needs. Like every budget of the project, a figure
+counts from the mean clock arrival at the registers of its clock. The
+partition's constraints (``constraints/wbm_port_flow.sdc``, which the
+sign-off file ``constraints/wbm_port.sdc`` reads) use exactly these figures,
+so when you move a share, change the table and the constraints together.
+
+Every partition port is registered inside the partition, so no path runs
+from one partition pin to another. The ready inputs ``bw_ready``,
+``mac_xrdy_ready`` and ``rsp_ready`` drive the hold enables of their own
+output register and skid buffer, a fan-out of up to 200 pins, so their
+budgets leave the partition a larger part of the cycle.
+
+Top's share
+-----------
+
+The shares are estimates from the floorplan at the slow corner (1.08 V,
+125 C) with the 5% derate. They must be confirmed by flat timing of both
+levels on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Estimate (ns)
+     - Basis
+   * - West port buffer and wire
+     - 0.3
+     - One port buffer in the 30 um west strip and at most 60 um of wire to
+       the partition's west edge.
+   * - Spine crossing
+     - 0.4
+     - The buffer-write port buffer in the spine and about 350 um of Metal3
+       or Metal5 across the 300 um spine to the east edge.
+   * - Clock offset at ``core_clk`` ports
+     - 0.2
+     - The top balances its registers to the partition's published
+       insertion delay, so the two means differ by a small amount only.
+   * - Receive clock at the top
+     - 1.2
+     - The top has no ``rx_clk`` registers, so its credit budget counts
+       from the clock edge at the die pin. The clock's own port buffer
+       (0.3) and the partition's mean ``rx_clk`` insertion (at most 0.9)
+       come before the credit register.
+
+Budgets
+-------
+
+Delays are in ns. "Inside" is what the partition keeps of the cycle after
+the 0.3 ns setup uncertainty: from the pin to the capturing register for an
+input, and from the clock edge to the pin for an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Top at the die edge
+     - Top's share
+     - Partition max
+     - Partition min
+     - Inside
+   * - ``mac_rx_valid``, ``mac_rx_sof``, ``mac_rx_eof``, ``mac_rx_err``,
+       ``mac_rx_data`` (in)
+     - ``rx_clk``
+     - 4.2
+     - 0.3
+     - 4.5
+     - -0.6
+     - 4.61
+   * - ``mac_credit`` (out)
+     - ``rx_clk``
+     - 4.3
+     - 1.5
+     - 5.8
+     - 0.0
+     - 3.31
+   * - ``mac_xrdy_valid``, ``mac_xrdy_last``, ``mac_xrdy_data`` (out)
+     - ``core_clk``
+     - 4.3
+     - 0.5
+     - 4.8
+     - 0.0
+     - 4.42
+   * - ``mac_xrdy_ready`` (in)
+     - ``core_clk``
+     - 4.2
+     - 0.5
+     - 4.7
+     - 0.0
+     - 4.52
+   * - ``bw_valid``, ``bw_last``, ``bw_addr``, ``bw_be``, ``bw_data`` (out)
+     - ``core_clk``
+     - 3.8
+     - 0.6
+     - 4.4
+     - 0.0
+     - 4.82
+   * - ``bw_ready`` (in)
+     - ``core_clk``
+     - 3.8
+     - 0.6
+     - 4.4
+     - 0.0
+     - 4.82
+   * - ``cmd_*``, ``alloc_gnt_*``, ``reg_valid``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata`` (in)
+     - ``core_clk``
+     - one cycle
+     - 6.7
+     - 6.7
+     - 0.0
+     - 2.52
+   * - ``rsp_ready`` (in)
+     - ``core_clk``
+     - one cycle
+     - 5.2
+     - 5.2
+     - 0.0
+     - 4.02
+   * - ``cmd_ready``, ``rsp_*``, ``alloc_req``, ``alloc_count``,
+       ``infl_*``, ``reg_ack``, ``reg_rdata`` (out)
+     - ``core_clk``
+     - one cycle
+     - 6.7
+     - 6.7
+     - 0.0
+     - 2.52
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 20% of the period in shift
+     - 2.0 in shift
+     - 24% of the period
+     - 0.0
+     - 76% of the period
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``rx_clk``
+     - 20% of the period in shift
+     - 2.0 in shift
+     - 24% of the period
+     - 0.0
+     - 76% of the period
+
+The ports at the die edge (``mac_*`` and ``bw_*``) take the top's locked
+budget and add the shares above: the west share and the clock offset for
+the transfer-ready ports, the spine crossing and the clock offset for the
+buffer-write ports, and the west share and the receive clock for the
+credit. An output's share is added because the partition must deliver its
+data that much earlier, and an input's share because the data reaches the
+partition pin that much later. The receive inputs take only the west share.
+Their clock also passes a port buffer at the top and the partition's tree,
+so they arrive earlier than the budget says, relative to the registers.
+
+The ports that face the top's own logic (``cmd_*``, ``rsp_*``,
+``alloc_*``, ``infl_*``, ``reg_*``) are registered on both sides, so one
+``core_clk`` cycle of 9.224 ns (after uncertainty) is split between the two
+levels. The top's part is the longer one. For the southmost partition it
+holds about 2.2 mm of spine to the north strip, the command dispatch, the
+report merge, the quota arbiter and the one-cycle check of a release against
+``infl_*``, about 3.5 ns at the slow corner. The partition launches or
+captures at registers near its east edge in about 0.8 ns. The top receives
+6.7 ns and the partition 2.52 ns. The report ready ``rsp_ready`` leaves a
+register at the top and drives the hold enables of the partition's report
+register and skid buffer, so the partition keeps 4.02 ns of its cycle and
+the top 5.2 ns.
+
+Scan ports get the same share of the period in every mode. In shift, 24% of
+50 ns is 12 ns, which is the top's 20% and 2 ns for the top's chain wiring
+between the south test pins and the partition's east edge. In the flow, the
+same share at the functional clocks closes the shift paths, because
+``scan_en`` and ``test_mode`` are left free there. These two controls are
+timed on ``core_clk``, and their paths to ``rx_clk`` registers fall under
+the crossing bound below. Sign-off holds both at a constant in every mode.
+
+Hold at the receive inputs
+--------------------------
+
+The top has no ``rx_clk`` registers, so a hold requirement that the
+partition's abstract publishes at ``mac_rx_*`` would have to be met with
+delay cells on the top's 36 inputs of each port. The partition therefore
+absorbs its own hold. Its input registers sit on a short branch of the
+``rx_clk`` tree at the west edge, and its minimum input delay is -0.6 ns,
+which is minus the expected mean insertion of its ``rx_clk`` tree. Hold
+repair in the partition then holds every input register against data that
+changes as the clock edge reaches the ``rx_clk`` pin, and the abstract's
+hold arcs at ``mac_rx_*`` stay at or below zero. If the routed tree's mean
+insertion exceeds 0.6 ns at a corner, the hold arcs grow by the
+difference, and flat timing shows it.
+
+Resets and crossings
+--------------------
+
+``core_rst_n`` and ``rx_rst_n`` are asynchronous. Each is bounded by a
+maximum delay of one period of its own clock to the first stage of its
+synchronizer, with hold cut. The crossings between ``core_clk`` and
+``rx_clk`` inside the partition are bounded by one period of the capturing
+clock, with hold cut. No clock groups are used, because they would remove
+these bounds.
+
+Shift mode
+----------
+
+In shift every clock runs at 50 ns and every partition port gets 12 ns,
+with the same minimum delays as in functional mode.
