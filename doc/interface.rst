@@ -632,7 +632,7 @@ Write command
 ~~~~~~~~~~~~~
 
 A write command for port P takes the lowest free exchange index below
-``EXCHANGES`` (32) as its RX_ID and is answered with ACCEPT. A write with
+``EXCHANGES`` (16) as its RX_ID and is answered with ACCEPT. A write with
 ``cmd_len`` 0, ``cmd_quota`` 0 or over 8, or with no free index, is
 answered with REJECT. Every rejected command (write, abort or unknown op)
 is counted in REJECTS. The exchange then asks for its first burst. An

@@ -39,8 +39,10 @@ Port P of the interface is served by ``u_portP``, and port 0 is placed
 northmost.
 
 The number of concurrent exchanges per port is ``EXCHANGES`` in the package
-``wbm_pkg``. It is 32, and any value from 16 to 64 is accepted after trial
-synthesis. Change it in the package only and not at an instance, because
+``wbm_pkg``. The plan was 32, with any value from 16 to 64 accepted after
+trial synthesis. The first synthesis gave 20,556 logic cells per partition
+at 32, against the estimate of 16,000, and 16,345 at 16 (31,459 at 64), so
+``EXCHANGES`` is 16. Change it in the package only and not at an instance, because
 the four copies of a hardened partition share one netlist. The context and
 page-map memories are sized for 64 exchanges (RX_ID has 6 bits), so a
 change of ``EXCHANGES`` moves only the per-exchange registers and their

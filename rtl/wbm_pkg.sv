@@ -3,7 +3,7 @@
 package wbm_pkg;
 
   // sizing
-  localparam int EXCHANGES = 32;
+  localparam int EXCHANGES = 16;
   localparam int XID_W = 6;
   localparam int PORTS = 4;
   localparam int SLOTS = 4;

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run of a level's flow that decided something. Slack is
+the worst at the slow corner with the 5% derates and 0.3 ns setup
+uncertainty, and hold is at the fast corner. A dash means the stage was
+not reached or the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis, ``EXCHANGES`` 32 (01)
+     - ``wbm_port``
+     - 0299ba4
+     - synthesis
+     - -0.674 (ideal)
+     - -
+     - -
+     - -
+     - -
+     - 426,642 cells
+   * - First synthesis (01)
+     - ``cedar_wbm``
+     - 0299ba4
+     - synthesis
+     - -0.462 (ideal)
+     - -
+     - -
+     - -
+     - -
+     - 121,855 cells
