@@ -1,0 +1,88 @@
+# Testbench: build once, run every entry of the run list
+
+SIM_VERILATOR ?= verilator
+SIM_THREADS ?= 4
+SIM_DIR := $(BUILD)/sim
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+BENCH_TOP := cedar_wbm_tb
+BENCH_RTL ?= rtl/wbm_pkg.sv $(filter-out rtl/wbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CELL_MODELS)/sg13g2_udp.v \
+	$(CELL_MODELS)/sg13g2_stdcell.v
+BENCH_FILES := tb/wbm_tb_pkg.sv tb/wbm_mac_driver.sv tb/cedar_wbm_tb.sv
+BENCH_INCS := $(wildcard tb/*.svh)
+
+# one run per line: the plusargs, as the sign-off configuration lists them
+BENCH_RUNS := \
+	+test=workload+seed=1 \
+	+test=align+seed=2 \
+	+test=backpressure+seed=3 \
+	+test=pages+seed=4 \
+	+test=errors+seed=5 \
+	+test=reset_core+seed=6 \
+	+test=reset_rx+seed=7 \
+	+test=registers+seed=8
+BENCH_PERIOD := +period_ns=9.524
+
+VERILATOR_BENCH_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module $(BENCH_TOP) \
+	-Itb -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-INITIALDLY \
+	--Mdir $(SIM_DIR)/obj -o $(BENCH_TOP)
+
+.PHONY: sim sim-build sim-one bench-files
+
+sim-build: $(SIM_DIR)/obj/$(BENCH_TOP)
+
+$(SIM_DIR)/obj/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCS)
+	@mkdir -p $(SIM_DIR)
+	$(SIM_VERILATOR) $(VERILATOR_BENCH_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+		> $(SIM_DIR)/build.log 2>&1 || (tail -40 $(SIM_DIR)/build.log; exit 1)
+
+# A run passes when its last line before the simulator's closing report is BENCH PASS and
+# nothing failed on the way.
+define bench_run
+	name=$$(echo "$(1)" | sed 's/^+//; s/+/,/g'); \
+	log=$(SIM_DIR)/$$name.log; \
+	start=$$(date +%s.%N); \
+	$(SIM_DIR)/obj/$(BENCH_TOP) $$(echo "$(1)" | sed 's/+/ +/g') $(BENCH_PERIOD) > $$log 2>&1; \
+	code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ {exit} \
+	    NF && !/^FIGURE / {last = $$0} END {print last}' $$log); \
+	if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] \
+	    && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
+	  printf "PASS %-34s %6.1f s\n" $$name $$seconds; \
+	else \
+	  printf "FAIL %-34s %6.1f s  (%s)\n" $$name $$seconds $$log; \
+	  grep -m 5 -E 'MISMATCH|BENCH FAIL|%Error|watchdog' $$log; \
+	  false; \
+	fi
+endef
+
+sim: sim-build
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  if ( $(call bench_run,$$run) ); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+sim-one: sim-build
+	@$(call bench_run,$(TEST))
+
+# File list of the bench for other simulators, with the defines and include path first
+bench-files: $(SIM_DIR)/bench.f
+
+$(SIM_DIR)/bench.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCS)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' -DFUNCTIONAL -Itb '--timescale 1ns/1ps' $(BENCH_MODELS) $(BENCH_RTL) \
+		$(BENCH_FILES) > $@
