@@ -1,0 +1,36 @@
+# Cedar-WBM build
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+THREADS ?= 8
+
+.PHONY: all help
+all: sim
+
+help:
+	@echo "targets: model sim synth place signoff ci"
+
+# tool invocations, kept apart so that the tools can change
+include tools/tools.mk
+
+# scan shift and four-state checks
+-include scripts/checks.mk
+
+# protocol models (outside CI)
+-include model/model.mk
+
+# testbench
+-include tb/bench.mk
+
+# synthesis, layout and checks of each level
+-include flow/flow.mk
+-include flow/cedar_wbm.mk
+
+# sign-off
+-include signoff/signoff.mk
+
+# landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci_checks.sh

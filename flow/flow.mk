@@ -1,0 +1,82 @@
+# Layout flow
+
+# The place-and-route tool comes from the tool include as PNR_EXE. The open
+# layout viewer draws the pictures and runs the rule check on the DEF.
+VIEWER_EXE ?= openroad
+LAYOUT_THREADS := 8
+
+# Port partition
+PORT_FLOW := $(BUILD)/flow/wbm_port
+PORT_CONFIG := $(ROOT)/flow/wbm_port/config.mk
+PORT_RESULTS := $(PORT_FLOW)/results/ihp-sg13g2/wbm_port/base
+PORT_NETLIST ?= $(BUILD)/synth/wbm_port/synth.v
+PORT_SDC ?= $(ROOT)/constraints/wbm_port_flow.sdc
+PORT_DEF := $(PORT_FLOW)/wbm_port_placed.def
+PORT_PLACED_NETLIST := $(PORT_FLOW)/wbm_port_placed.v
+
+# Run the stock flow with the hooks, from the synthesized netlist, which it
+# must not remake
+PORT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_FLOW) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+	SYNTH_NETLIST_FILES=$(PORT_NETLIST) SDC_FILE=$(PORT_SDC) \
+	-o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: place place-wbm_port picture-wbm_port check-floorplan-wbm_port check-floorplan-bad
+
+# Place every hardened level
+place: place-wbm_port
+
+# Views that the picture and the rule check read
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PORT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+PORT_SLOW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+
+place-wbm_port: $(PORT_NETLIST)
+	@test -n "$(PNR_EXE)" || { echo "place: no place-and-route tool in the tool include"; exit 1; }
+	@echo "place: wbm_port from $(PORT_NETLIST)"
+	rm -rf $(PORT_FLOW)
+	mkdir -p $(PORT_RESULTS)
+	cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
+	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+	cd $(PORT_FLOW) && CHECK_TOP=wbm_port CHECK_NETLIST=$(PORT_NETLIST) CHECK_SDC=$(PORT_SDC) \
+	  CHECK_LIBS="$(PORT_SLOW_LIBS)" CHECK_LEFS="$(PORT_LEFS)" \
+	  $(PNR_EXE) -exit -no_init -threads 4 $(ROOT)/flow/wbm_port/sdc_check.tcl 2>&1 | tee $(PORT_FLOW)/sdc_check.log
+	@grep -q "^constraints: every query matches" $(PORT_FLOW)/sdc_check.log
+	$(PORT_MAKE) place
+	cp $(PORT_RESULTS)/3_place.def $(PORT_DEF)
+	cp $(PORT_RESULTS)/3_place.v $(PORT_PLACED_NETLIST)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) picture-wbm_port check-floorplan-wbm_port
+
+# Draw the placed partition
+picture-wbm_port:
+	cd $(PORT_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(PORT_LEFS)" PICTURE_DEF=$(PORT_DEF) \
+	  PICTURE=$(PORT_FLOW)/wbm_port_placed.png \
+	  $(VIEWER_EXE) -exit -no_init $(ROOT)/flow/picture.tcl 2>&1 | tee $(PORT_FLOW)/picture.log
+	@test -s $(PORT_FLOW)/wbm_port_placed.png
+
+# Hold the placed partition to the floorplan and scan targets
+check-floorplan-wbm_port:
+	LEFS="$(PORT_LEFS)" RULES_DEF=$(PORT_DEF) RULES_CONFIG=$(PORT_CONFIG) \
+	  $(VIEWER_EXE) -exit -no_init $(ROOT)/checks/floorplan_rules.tcl 2>&1 | tee $(PORT_FLOW)/floorplan_rules.log
+	@grep -q "^floorplan rules: PASS" $(PORT_FLOW)/floorplan_rules.log
+
+# The rule check must fail on a floorplan that breaks every rule
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/checks
+	LEFS="$(PORT_LEFS)" RULES_DEF=$(ROOT)/tests/cases/floorplan_bad/bad.def \
+	  RULES_CONFIG=$(ROOT)/tests/cases/floorplan_bad/config.mk \
+	  $(VIEWER_EXE) -exit -no_init $(ROOT)/checks/floorplan_rules.tcl > $(BUILD)/checks/floorplan_bad.log 2>&1; \
+	  status=$$?; cat $(BUILD)/checks/floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "floorplan rules: the bad case passed"; exit 1; fi
+	@for rule in utilization keep-out strip orientation pin-side chains layers; do \
+	  grep -q "^FAIL $$rule" $(BUILD)/checks/floorplan_bad.log || { echo "floorplan rules: the bad case did not fail $$rule"; exit 1; }; \
+	done
+	@echo "floorplan rules: the bad case fails as expected"
