@@ -27,6 +27,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# the top's free list, simulated in the testbench around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
