@@ -39,3 +39,13 @@ not reached or the figure was not measured in that run.
      - -
      - -
      - 121,855 cells
+   * - Partition placement, ``EXCHANGES`` 16 (02)
+     - ``wbm_port``
+     - 4c79406
+     - global placement and repair
+     - +0.276
+     - 0
+     - -
+     - -
+     - -
+     - 410,706 cells
