@@ -86,13 +86,20 @@ module wbm_ring_node
   logic [31:0]         target_rdata;
   logic [31:0]         ack_rdata;
 
-  // Keep the ring input registers out of reset, so that a header sampled
-  // on the edge that releases the internal reset is taken with its data
-  // word. The logic behind them is in reset until then.
+  logic        sample_valid;
+  logic        sample_sop;
+  logic [31:0] sample_data;
+
+  // A packet may start on the first edge after ring_rst_n rises, but the
+  // synchronized reset holds the node until the second. Two input stages
+  // without a reset carry that first word past the release.
   always_ff @(posedge ring_clk) begin
-    in_valid <= ring_in_valid;
-    in_sop <= ring_in_sop;
-    in_data <= ring_in_data;
+    sample_valid <= ring_in_valid;
+    sample_sop <= ring_in_sop;
+    sample_data <= ring_in_data;
+    in_valid <= sample_valid;
+    in_sop <= sample_sop;
+    in_data <= sample_data;
   end
 
   // decode a request for this node

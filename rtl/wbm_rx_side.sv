@@ -51,15 +51,26 @@ module wbm_rx_side
   logic        in_err;
   logic [31:0] in_data;
 
-  // Keep the input registers out of reset, so that a word sampled on the
-  // edge that releases the internal reset still reaches the parser. The
-  // parser is in reset until then and ignores what they hold.
+  logic        sample_valid;
+  logic        sample_sof;
+  logic        sample_eof;
+  logic        sample_err;
+  logic [31:0] sample_data;
+
+  // The MAC may start a frame on the first edge after rx_rst_n rises, but
+  // the synchronized reset holds the parser until the second. Two input
+  // stages without a reset carry that first word past the release.
   always_ff @(posedge rx_clk) begin
-    in_valid <= mac_rx_valid;
-    in_sof <= mac_rx_sof;
-    in_eof <= mac_rx_eof;
-    in_err <= mac_rx_err;
-    in_data <= mac_rx_data;
+    sample_valid <= mac_rx_valid;
+    sample_sof <= mac_rx_sof;
+    sample_eof <= mac_rx_eof;
+    sample_err <= mac_rx_err;
+    sample_data <= mac_rx_data;
+    in_valid <= sample_valid;
+    in_sof <= sample_sof;
+    in_eof <= sample_eof;
+    in_err <= sample_err;
+    in_data <= sample_data;
   end
 
   // synchronize the core side's pointer and flags
