@@ -1,0 +1,93 @@
+# Top level layout
+
+TOP_FLOW := $(BUILD)/flow/cedar_wbm
+TOP_CONFIG := $(ROOT)/flow/cedar_wbm/config.mk
+TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/cedar_wbm/base
+TOP_NETLIST ?= $(BUILD)/synth/cedar_wbm/synth.v
+TOP_SDC ?= $(ROOT)/constraints/cedar_wbm_flow.sdc
+TOP_DEF := $(TOP_FLOW)/cedar_wbm_placed.def
+
+# Partition views
+# The top takes the views that the partition flow writes from its routed
+# database. Until those exist, it takes an abstract made here from the
+# partition's placed database.
+PORT_PLACED ?= $(PORT_RESULTS)/3_place.odb
+PORT_PLACED_SDC ?= $(PORT_RESULTS)/3_place.sdc
+PLACED_ABSTRACT := $(TOP_FLOW)/abstract
+ABSTRACT_RESULTS := $(PLACED_ABSTRACT)/work/results/ihp-sg13g2/wbm_port/base
+PORT_ABSTRACT := $(if $(wildcard $(PORT_VIEWS)/wbm_port.lef),$(PORT_VIEWS),$(PLACED_ABSTRACT))
+
+# Write each corner's timing view in a session of its own, from an SDC
+# without the neighbours' drivers, so that no view carries another corner's
+# delays or a driver's delay on every arc.
+ABSTRACT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PLACED_ABSTRACT)/work \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) ABSTRACT_SOURCE=3_place
+
+# Run the flow from the synthesized netlist, which it must not remake
+TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_FLOW) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+	WBM_PORT_ABSTRACT=$(PORT_ABSTRACT) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Views that the pictures read
+TOP_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PORT_ABSTRACT)/wbm_port.lef
+
+.PHONY: abstract-wbm_port place-cedar_wbm report-cedar_wbm picture-cedar_wbm
+
+# Remake the placed abstract whenever the partition is placed again
+$(PLACED_ABSTRACT)/wbm_port.lef: $(wildcard $(PORT_PLACED) $(PORT_PLACED_SDC))
+	@test -f $(PORT_PLACED) || { echo "abstract: no placed partition $(PORT_PLACED)"; exit 1; }
+	@echo "abstract: wbm_port from $(PORT_PLACED)"
+	rm -rf $(PLACED_ABSTRACT)
+	mkdir -p $(ABSTRACT_RESULTS)
+	cp $(PORT_PLACED) $(ABSTRACT_RESULTS)/3_place.odb
+	grep -v '^set_driving_cell' $(PORT_PLACED_SDC) > $(ABSTRACT_RESULTS)/3_place.sdc
+	for corner in slow typ fast; do \
+	  $(ABSTRACT_MAKE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	cp $(ABSTRACT_RESULTS)/wbm_port_slow.lib $(ABSTRACT_RESULTS)/wbm_port_typ.lib \
+	  $(ABSTRACT_RESULTS)/wbm_port_fast.lib $(ABSTRACT_RESULTS)/wbm_port.lef $(PLACED_ABSTRACT)/
+
+abstract-wbm_port: $(PLACED_ABSTRACT)/wbm_port.lef
+
+# Report setup at the slow corner and utilization after global placement,
+# and again once the flow has repaired slew and load and legalized the cells
+define report_top
+	for db in 3_3_place_gp 3_place; do \
+	  REPORT_DB=$$db.odb $(TOP_MAKE) CORNERS=slow run RUN_SCRIPT=$(ROOT)/flow/cedar_wbm/place_report.tcl \
+	    RUN_LOG_NAME_STEM=$${db}_report > $(TOP_FLOW)/$${db}_report.txt 2>&1 || { tail $(TOP_FLOW)/$${db}_report.txt; exit 1; }; \
+	done
+	@grep -h "^place report" $(TOP_FLOW)/3_3_place_gp_report.txt $(TOP_FLOW)/3_place_report.txt
+endef
+
+# Draw the placed top, its supply straps and its estimated congestion
+define picture_top
+	cd $(TOP_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DEF) \
+	  PICTURE=$(TOP_FLOW)/cedar_wbm_placed.png GRID_PICTURE=$(TOP_FLOW)/cedar_wbm_grid.png \
+	  CONGESTION=$(TOP_FLOW)/cedar_wbm_congestion.png \
+	  $(VIEWER_EXE) -exit -no_init -gui $(ROOT)/flow/cedar_wbm/picture.tcl 2>&1 | tee $(TOP_FLOW)/picture.log
+	@test -s $(TOP_FLOW)/cedar_wbm_placed.png && test -s $(TOP_FLOW)/cedar_wbm_grid.png && test -s $(TOP_FLOW)/cedar_wbm_congestion.png
+endef
+
+place-cedar_wbm: $(PORT_ABSTRACT)/wbm_port.lef
+	@test -f $(TOP_NETLIST) || { echo "place: no netlist $(TOP_NETLIST)"; exit 1; }
+	@echo "place: cedar_wbm from $(TOP_NETLIST), partition views in $(PORT_ABSTRACT)"
+	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_MAKE) place
+	$(TOP_MAKE) 3_place.odb.def
+	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_DEF)
+	$(report_top)
+	$(picture_top)
+
+report-cedar_wbm:
+	$(report_top)
+
+picture-cedar_wbm:
+	$(picture_top)
