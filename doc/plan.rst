@@ -503,17 +503,18 @@ of the logic band.
      - 420,000 um2 (x 1.2)
      - 420,000 / 0.52 + 623,132 = 1,430,800 um2
      - 2,400 x 600 um (51.4%)
-   * - from first synthesis
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+   * - first synthesis, ``EXCHANGES`` 16
+     - 4,117
+     - 17,320
+     - 321,909 um2
+     - 410,706 um2 (x 1.28, measured)
+     - 410,706 / 0.52 + 623,132 = 1,412,950 um2
+     - 2,420.16 x 612.36 um (51.9%)
 
-The first row is an estimate. When the first synthesis is in, you
-multiply its area by 1.2, fill in the second row, and derive the outline
-from that row.
+The first row is the plan's estimate. The second comes from the first
+synthesis at ``EXCHANGES`` 16 and the first placement, in which scan
+flops, port buffers and repair grew the cells 1.28 times rather than 1.2.
+The partition's core is 2,400 x 589.68 um inside the die above.
 
 Die
 ~~~
@@ -532,6 +533,10 @@ Die
        (free list 191 high, with halos and a row of logic), edge margins
        2 x 10
      - 2,750 um
+
+The first placement of the top set the die to 2,770.56 x 2,831.64 um:
+four partitions at a pitch of 632.52 um (20.16 um channels), a west strip
+of 30.24 um, a spine of 300 um and a north strip of 300.30 um.
 
 The north strip holds the two free-list memories side by side (2 x 784.48 =
 1,569 um wide and 191 um high) west of the spine's column, with the
