@@ -49,3 +49,13 @@ not reached or the figure was not measured in that run.
      - -
      - -
      - 410,706 cells
+   * - Top placement (03)
+     - ``cedar_wbm``
+     - 4f373ff
+     - placement
+     - +0.725 (global placement)
+     - 0
+     - -
+     - 3 gcells
+     - -
+     - 169,984 cells
