@@ -23,6 +23,7 @@ PORT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: place place-wbm_port picture-wbm_port check-floorplan-wbm_port check-floorplan-bad
+.PHONY: cts-wbm_port grt-wbm_port route-wbm_port gds-wbm_port views-wbm_port layout-wbm_port
 
 # Place every hardened level
 place: place-wbm_port
@@ -80,3 +81,72 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$rule" $(BUILD)/checks/floorplan_bad.log || { echo "floorplan rules: the bad case did not fail $$rule"; exit 1; }; \
 	done
 	@echo "floorplan rules: the bad case fails as expected"
+
+# Stages after placement
+# Each stage starts from the database that the stage before saved, so a
+# changed stage does not run the earlier ones again.
+PORT_FINAL := $(PORT_FLOW)/final
+PORT_VIEWS := $(PORT_FLOW)/views
+
+# Build the clock trees and repair timing behind them
+cts-wbm_port:
+	@test -s $(PORT_RESULTS)/3_place.odb || { echo "cts-wbm_port: no placed database, run make place-wbm_port"; exit 1; }
+	@echo "cts-wbm_port: from $(PORT_RESULTS)/3_place.odb"
+	$(PORT_MAKE) do-cts
+
+# Route globally, with repair on the global routes
+grt-wbm_port:
+	@test -s $(PORT_RESULTS)/4_cts.odb || { echo "grt-wbm_port: no clock tree database, run make cts-wbm_port"; exit 1; }
+	@echo "grt-wbm_port: from $(PORT_RESULTS)/4_cts.odb"
+	$(PORT_MAKE) do-5_1_grt
+
+# Route in detail and fill the rows
+route-wbm_port:
+	@test -s $(PORT_RESULTS)/5_1_grt.odb || { echo "route-wbm_port: no global route database, run make grt-wbm_port"; exit 1; }
+	@echo "route-wbm_port: from $(PORT_RESULTS)/5_1_grt.odb"
+	$(PORT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Write the final database, DEF, netlist and GDS, and draw the partition
+gds-wbm_port:
+	@test -s $(PORT_RESULTS)/5_route.odb || { echo "gds-wbm_port: no routed database, run make route-wbm_port"; exit 1; }
+	@echo "gds-wbm_port: from $(PORT_RESULTS)/5_route.odb"
+	$(PORT_MAKE) do-finish
+	$(PORT_MAKE) do-gds
+	mkdir -p $(PORT_FINAL)
+	cp $(PORT_RESULTS)/6_final.def $(PORT_RESULTS)/6_final.gds $(PORT_RESULTS)/6_final.v \
+	  $(PORT_RESULTS)/6_final.sdc $(PORT_RESULTS)/6_final.spef $(PORT_FINAL)/
+	cd $(PORT_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(PORT_LEFS)" PICTURE_DEF=$(PORT_FINAL)/6_final.def \
+	  PICTURE=$(PORT_FINAL)/wbm_port.png \
+	  $(VIEWER_EXE) -exit -no_init $(ROOT)/flow/picture.tcl 2>&1 | tee $(PORT_FINAL)/picture.log
+	@test -s $(PORT_FINAL)/wbm_port.png
+
+# Views for the top, each corner in a session of its own
+# With several corners loaded, every timing view would get the slow corner's
+# clock-to-output, which hides hold misses at the top.
+PORT_VIEW_CORNERS := slow typ fast
+SRAM_MACROS_PORT := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+	RM_IHPSG13_2P_1024x32_c2_bm_bist
+PORT_LIBS_slow := $(PORT_SLOW_LIBS)
+PORT_LIBS_typ := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS_PORT),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+PORT_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS_PORT),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+views-wbm_port:
+	@test -s $(PORT_RESULTS)/6_final.odb || { echo "views-wbm_port: no final database, run make gds-wbm_port"; exit 1; }
+	mkdir -p $(PORT_VIEWS)
+	@for corner in $(PORT_VIEW_CORNERS); do \
+	  echo "views-wbm_port: $$corner corner"; \
+	  case $$corner in slow) libs="$(PORT_LIBS_slow)";; typ) libs="$(PORT_LIBS_typ)";; fast) libs="$(PORT_LIBS_fast)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_LEFS="$(PORT_LEFS)" VIEW_ODB=$(PORT_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(PORT_SDC) VIEW_SPEF=$(PORT_RESULTS)/6_final.spef VIEW_DIR=$(PORT_VIEWS) \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/wbm_port/views.tcl \
+	    > $(PORT_VIEWS)/views_$$corner.log 2>&1 || { cat $(PORT_VIEWS)/views_$$corner.log; exit 1; }; \
+	  test -s $(PORT_VIEWS)/wbm_port_$$corner.lib || { echo "views-wbm_port: no $$corner view"; exit 1; }; \
+	done
+	@test -s $(PORT_VIEWS)/wbm_port.lef
+	@echo "views-wbm_port: wrote $(PORT_VIEWS)"
+
+# Take the placed partition to GDS and views
+layout-wbm_port:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-wbm_port grt-wbm_port route-wbm_port gds-wbm_port views-wbm_port

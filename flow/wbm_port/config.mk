@@ -73,3 +73,30 @@ export POST_GLOBAL_PLACE_TCL = $(WBM_PORT_DIR)/scan_stitch.tcl
 
 # The placed DEF and the timing reports are written after detailed placement.
 export POST_DETAIL_PLACE_TCL = $(WBM_PORT_DIR)/report.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay
+# at 8 sinks. CTS_BUF_DISTANCE is left unset, because the tree builder spaces
+# its own buffers: at 160 um the core_clk tree grew from 10 to 25
+# levels and its latency from 1.56 to 1.90 ns at the slow corner.
+export CTS_CLUSTER_SIZE = 8
+
+# Port budgets count from the registers' mean clock arrival, which exists only
+# once the tree is built. The stock repair after the tree is skipped, and the
+# hook reads the constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_FLOW_SDC := $(SDC_FILE)
+export POST_CTS_TCL = $(WBM_PORT_DIR)/cts_repair.tcl
+
+# Hold into the memories needs margin that the routed parasitics take back.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing
+# Layer adjustments and the antenna diodes at the inputs are set in the hook,
+# so that placement keeps the platform's estimate.
+export PRE_GLOBAL_ROUTE_TCL = $(WBM_PORT_DIR)/global_route.tcl
+
+# Detailed routing
+# Fill cells only, since the kit's decap cells break rule M1.b beside routed
+# wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
