@@ -17,6 +17,9 @@ include tools/tools.mk
 # scan shift and four-state checks
 -include scripts/checks.mk
 
+# flat timing across both levels
+-include scripts/flat.mk
+
 # protocol models (outside CI)
 -include model/model.mk
 

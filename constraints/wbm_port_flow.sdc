@@ -48,7 +48,8 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Port budgets from the registers' mean clock arrival
-# Shift gives every port the top's fifth of 50 ns and 2 ns for the top's wiring.
+# Shift gives every port the top's fifth of 50 ns and 2 ns for the top's
+# wiring, and the scan ports 4 ns, since the chains run from the south edge.
 source /opt/signoff/sdc.tcl
 if {$::sdc_mode eq "shift"} {
     set mac_in 12.0
@@ -58,18 +59,18 @@ if {$::sdc_mode eq "shift"} {
     set bw 12.0
     set spine 12.0
     set report_ready 12.0
-    set core_scan 12.0
-    set rx_scan 12.0
+    set core_scan 14.0
+    set rx_scan 14.0
 } else {
-    set mac_in 4.5
+    set mac_in 4.6
     set credit_out 5.8
     set xrdy_in 4.7
     set xrdy_out 4.8
     set bw 4.4
     set spine 6.7
     set report_ready 5.2
-    set core_scan [expr {0.24 * $core_period}]
-    set rx_scan [expr {0.24 * $rx_period}]
+    set core_scan [expr {0.45 * $core_period}]
+    set rx_scan [expr {0.45 * $rx_period}]
 }
 set core_outside [at_mean_arrival core_clk]
 set rx_outside [at_mean_arrival rx_clk]

@@ -70,10 +70,10 @@ input, and from the clock edge to the pin for an output.
        ``mac_rx_data`` (in)
      - ``rx_clk``
      - 4.2
-     - 0.3
-     - 4.5
+     - 0.4
+     - 4.6
      - -0.6
-     - 4.61
+     - 4.51
    * - ``mac_credit`` (out)
      - ``rx_clk``
      - 4.3
@@ -135,17 +135,17 @@ input, and from the clock edge to the pin for an output.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
      - ``core_clk``
      - 20% of the period in shift
-     - 2.0 in shift
-     - 24% of the period
+     - 4.0 in shift
+     - 45% of the period, 14.0 in shift
      - 0.0
-     - 76% of the period
+     - 55% of the period
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``rx_clk``
      - 20% of the period in shift
-     - 2.0 in shift
-     - 24% of the period
+     - 4.0 in shift
+     - 45% of the period, 14.0 in shift
      - 0.0
-     - 76% of the period
+     - 55% of the period
 
 The ports at the die edge (``mac_*`` and ``bw_*``) take the top's locked
 budget and add the shares above: the west share and the clock offset for
@@ -153,7 +153,11 @@ the transfer-ready ports, the spine crossing and the clock offset for the
 buffer-write ports, and the west share and the receive clock for the
 credit. An output's share is added because the partition must deliver its
 data that much earlier, and an input's share because the data reaches the
-partition pin that much later. The receive inputs take only the west share.
+partition pin that much later. The receive inputs take the west share and
+0.1 ns more, because the first flat timing on extracted parasitics
+measured 0.31 ns of port buffer and wire and the top's reference register
+0.07 ns behind the mean of the partition's receive registers, which missed
+the first budget of 4.5 ns by 0.08 ns.
 Their clock also passes a port buffer at the top and the partition's tree,
 so they arrive earlier than the budget says, relative to the registers.
 
@@ -170,10 +174,13 @@ register at the top and drives the hold enables of the partition's report
 register and skid buffer, so the partition keeps 4.02 ns of its cycle and
 the top 5.2 ns.
 
-Scan ports get the same share of the period in every mode. In shift, 24% of
-50 ns is 12 ns, which is the top's 20% and 2 ns for the top's chain wiring
-between the south test pins and the partition's east edge. In the flow, the
-same share at the functional clocks closes the shift paths, because
+Scan ports get 14 ns in shift, which is the top's 20% of 50 ns and 4 ns for
+the top's chain wiring between the south test pins and the partition's
+east edge. The first flat timing measured 1.3 to 2.0 ns of that wiring in
+functional mode and 12.05 ns of arrival in shift at the northmost
+partition, against a first budget of 12 ns. In functional mode the scan
+ports get 45% of the period, and in the flow that share at the functional
+clocks closes the shift paths, because
 ``scan_en`` and ``test_mode`` are left free there. These two controls are
 timed on ``core_clk``, and their paths to ``rx_clk`` registers fall under
 the crossing bound below. Sign-off holds both at a constant in every mode.
@@ -207,4 +214,4 @@ Shift mode
 ----------
 
 In shift every clock runs at 50 ns and every partition port gets 12 ns,
-with the same minimum delays as in functional mode.
+the scan ports 14 ns, with the same minimum delays as in functional mode.

@@ -50,7 +50,7 @@ reason = "scan flops are swapped and chains stitched on the placed database"
 [[timing.port]]
 name = ["mac_rx_*"]
 modes = ["func"]
-input_ns = [-0.6, 4.5]
+input_ns = [-0.6, 4.6]
 
 [[timing.port]]
 name = ["mac_credit"]
@@ -87,13 +87,19 @@ output_ns = [0.0, 6.7]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 24.0]
-output_pct = [0.0, 24.0]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["mac_rx_*"]
 modes = ["shift"]
 input_ns = [-0.6, 12.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+output_ns = [0.0, 14.0]
 
 [[timing.port]]
 name = ["*"]
@@ -105,3 +111,20 @@ output_ns = [0.0, 12.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_landing.u_rx_side.write_gray", "u_landing.u_slot_crossing.free_gray", "u_landing.u_rx_side.no_credit_gray", "u_landing.u_rx_side.closed_drop_gray", "u_landing.u_rx_side.rx_request", "u_landing.u_rx_side.rx_acknowledge", "u_landing.u_slot_crossing.core_request", "u_landing.u_slot_crossing.core_acknowledge"]
+reason = "Gray-coded slot pointers and drop counts, which move one step at a time, and the flush handshake flags, each bit through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "each reset pin is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_landing.u_rx_side.g_slot[*].sid", "u_landing.u_rx_side.g_slot[*].oxid", "u_landing.u_rx_side.g_slot[*].rxid", "u_landing.u_rx_side.g_slot[*].rxid_ok", "u_landing.u_rx_side.g_slot[*].ro", "u_landing.u_rx_side.g_slot[*].ro_high", "u_landing.u_rx_side.g_slot[*].len", "u_landing.u_rx_side.g_slot[*].bad_frame", "u_landing.u_rx_side.g_slot[*].frame_oversize"]
+reason = "slot descriptors are written before the slot's write pointer moves, and the core side reads a slot only once the synchronized write pointer shows it complete"

@@ -1,0 +1,95 @@
+# Flat timing of both levels
+
+FLAT_DIR := $(BUILD)/flat
+FLAT_MODE ?= func
+FLAT_CORNERS := slow fast
+FLAT_TIGHTEN ?= 0.0
+FLAT_THREADS := 4
+
+# Timer: the place-and-route tool, or the open timer (sta) given on the command line
+FLAT_STA_EXE ?= $(PNR_EXE)
+
+# Views and extraction corners
+FLAT_SPEF_slow := slow_1p08V_125C
+FLAT_SPEF_fast := fast_1p32V_m40C
+FLAT_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FLAT_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Partition: sign-off's extraction, else the flow's final database
+FLAT_PORT_SIGNOFF ?= $(BUILD)/signoff/wbm_port
+FLAT_PORT_FINAL ?= $(BUILD)/flow/wbm_port/final
+flat_port_signed = $(wildcard $(FLAT_PORT_SIGNOFF)/layout/final.v)
+flat_port_netlist = $(if $(flat_port_signed),$(FLAT_PORT_SIGNOFF)/layout/final.v,$(FLAT_PORT_FINAL)/6_final.v)
+flat_port_spef = $(if $(flat_port_signed),$(FLAT_PORT_SIGNOFF)/parasitics/$(FLAT_SPEF_$(1)).spef,$(FLAT_PORT_FINAL)/6_final.spef)
+
+# Top: sign-off's extraction, else the flow's final database, else wires
+# estimated by the place-and-route tool from the last saved stage
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/cedar_wbm
+FLAT_TOP_FINAL ?= $(BUILD)/flow/cedar_wbm/final
+FLAT_TOP_RESULTS ?= $(BUILD)/flow/cedar_wbm/results/ihp-sg13g2/cedar_wbm/base
+FLAT_TOP_DB ?= $(lastword $(wildcard $(addprefix $(FLAT_TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
+FLAT_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+flat_top_signed = $(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v)
+flat_top_final = $(wildcard $(FLAT_TOP_FINAL)/6_final.v)
+flat_top_estimate = $(if $(flat_top_signed)$(flat_top_final),,$(FLAT_TOP_DB))
+flat_top_netlist = $(or $(flat_top_signed),$(flat_top_final),$(FLAT_DIR)/estimate/cedar_wbm.v)
+flat_top_spef = $(if $(flat_top_signed),$(FLAT_TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_$(1)).spef,$(if $(flat_top_final),$(FLAT_TOP_FINAL)/6_final.spef,$(FLAT_DIR)/estimate/cedar_wbm.spef))
+
+.PHONY: flat flat-bad
+
+define flat_newline
+
+
+endef
+
+# Run one corner in a session of its own
+define flat_corner
+	mkdir -p $(FLAT_DIR)
+	FLAT_CORNER=$(1) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_DIR) FLAT_TIGHTEN=$(FLAT_TIGHTEN) \
+	  FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_ESTIMATE="$(notdir $(flat_top_estimate))" \
+	  FLAT_PORT_NETLIST=$(flat_port_netlist) FLAT_PORT_SPEF=$(call flat_port_spef,$(1)) \
+	  FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
+	  FLAT_TOP_SDC=$(ROOT)/constraints/cedar_wbm.sdc FLAT_PORT_SDC=$(ROOT)/constraints/wbm_port_flow.sdc \
+	  $(FLAT_STA_EXE) -exit -no_init -threads $(FLAT_THREADS) $(ROOT)/scripts/flat_timing.tcl 2>&1 \
+	  | tee $(FLAT_DIR)/$(1).log | grep --line-buffered '^flat $(1): .*s)$$' || true
+endef
+
+# Count both corners; a corner without its closing line fails
+define flat_count
+	@passed=0; failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  line=$$(grep -E "^flat $$corner: [0-9]+ passed, [0-9]+ failed$$" $(FLAT_DIR)/$$corner.txt 2>/dev/null); \
+	  if [ -z "$$line" ]; then \
+	    echo "flat $$corner: no result, see $(FLAT_DIR)/$$corner.log"; tail -5 $(FLAT_DIR)/$$corner.log; \
+	    failed=$$((failed + 1)); continue; \
+	  fi; \
+	  cat $(FLAT_DIR)/$$corner.txt; \
+	  set -- $$(echo "$$line" | sed 's/^flat [a-z]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/'); \
+	  passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+flat:
+	@test -n "$(FLAT_STA_EXE)" || { echo "flat: no timer"; exit 1; }
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)/estimate
+	@echo "flat: partition $(flat_port_netlist), top $(flat_top_netlist)"
+	$(if $(flat_top_estimate), \
+	  FLAT_LIBS="$(FLAT_LIBS_slow)" FLAT_TOP_DB=$(flat_top_estimate) FLAT_RC_TCL=$(FLAT_RC_TCL) \
+	  FLAT_OUT=$(FLAT_DIR)/estimate $(PNR_EXE) -exit -no_init $(ROOT)/scripts/flat_estimate.tcl \
+	  > $(FLAT_DIR)/estimate/estimate.log 2>&1 || { tail $(FLAT_DIR)/estimate/estimate.log; exit 1; })
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_corner,$(corner))$(flat_newline))
+	$(flat_count)
+
+# Budgets tightened by 3 ns must fail
+flat-bad:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat FLAT_TIGHTEN=3.0 \
+	  FLAT_DIR=$(BUILD)/flat_bad FLAT_CORNERS=slow > $(BUILD)/flat_bad.log 2>&1; \
+	  status=$$?; tail -3 $(BUILD)/flat_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "flat: the tightened budgets passed"; exit 1; fi
+	@grep -E "(arrival|needs) max .* FAIL" $(BUILD)/flat_bad/slow.txt | head -5
+	@echo "flat: the tightened budgets failed, as they must"
