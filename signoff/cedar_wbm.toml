@@ -3,10 +3,14 @@
 include = "signoff/cedar_wbm.limits.toml"
 design = "designs/cedar_wbm.json"
 
+# the build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/cedar_wbm/synth.v"
-def = "build/flow/cedar_wbm/final/6_final.def"
-gds = "build/flow/cedar_wbm/final/6_final.gds"
+synth = "$build/synth/cedar_wbm/synth.v"
+def = "$build/flow/cedar_wbm/final/6_final.def"
+gds = "$build/flow/cedar_wbm/final/6_final.gds"
 
 # modes: the one constraint file reads SIGNOFF_MODE
 [[mode]]
@@ -32,9 +36,9 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "wbm_port"
-lef = "build/flow/wbm_port/views/wbm_port.lef"
-gds = "build/flow/wbm_port/final/6_final.gds"
-lib = { slow = "build/flow/wbm_port/views/wbm_port_slow.lib", typical = "build/flow/wbm_port/views/wbm_port_typ.lib", fast = "build/flow/wbm_port/views/wbm_port_fast.lib" }
+lef = "$build/flow/wbm_port/views/wbm_port.lef"
+gds = "$build/flow/wbm_port/final/6_final.gds"
+lib = { slow = "$build/flow/wbm_port/views/wbm_port_slow.lib", typical = "$build/flow/wbm_port/views/wbm_port_typ.lib", fast = "$build/flow/wbm_port/views/wbm_port_fast.lib" }
 
 # scan
 [[inserted]]

@@ -3,10 +3,14 @@
 include = "signoff/wbm_port.limits.toml"
 design = "designs/wbm_port.json"
 
+# the build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/wbm_port/synth.v"
-def = "build/flow/wbm_port/final/6_final.def"
-gds = "build/flow/wbm_port/final/6_final.gds"
+synth = "$build/synth/wbm_port/synth.v"
+def = "$build/flow/wbm_port/final/6_final.def"
+gds = "$build/flow/wbm_port/final/6_final.gds"
 
 # modes: the one constraint file reads SIGNOFF_MODE
 [[mode]]
