@@ -40,7 +40,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # the hold of its MAC inputs itself and its abstract's hold arcs stay near
 # zero. Their budget counts from their own clock pins.
 [[timing.offset]]
-name = ["u_landing.u_rx_side.in_valid*", "u_landing.u_rx_side.in_sof*", "u_landing.u_rx_side.in_eof*", "u_landing.u_rx_side.in_err*", "u_landing.u_rx_side.in_data*"]
+name = ["u_landing.u_rx_side.sample_valid*", "u_landing.u_rx_side.sample_sof*", "u_landing.u_rx_side.sample_eof*", "u_landing.u_rx_side.sample_err*", "u_landing.u_rx_side.sample_data*"]
 reason = "the receive input registers hang on a short branch of the rx_clk tree beside the pins, so that the partition absorbs the hold of its MAC inputs"
 
 # scan
