@@ -59,3 +59,23 @@ not reached or the figure was not measured in that run.
      - 3 gcells
      - -
      - 169,984 cells
+   * - Partition to GDS, first sign-off (04)
+     - ``wbm_port``
+     - f3f3270
+     - GDS, whole sign-off
+     - +0.597
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 447,411 cells
+   * - Partition rebuilt, current RTL (05)
+     - ``wbm_port``
+     - 5d930fa
+     - GDS, timing sign-off
+     - +0.360
+     - 0
+     - +0.060
+     - -
+     - -
+     - 428,091 placed cells
