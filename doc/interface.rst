@@ -716,9 +716,11 @@ BAD_RXID). The exchange waits until every slot that was occupied at the
 abort has been translated, every frame of it that was already accepted has
 landed, and any grant in progress has ended. It then reports every page
 that it holds with ABORT_PAGE, reports ABORT_DONE, and frees its index.
-An abort that meets a pending page request waits for the grant, because a
-request cannot be withdrawn, and the granted pages come back as
-ABORT_PAGE with no XFER_RDY sent. An XFER_RDY already being sent is
+An abort that meets a page request already raised on ``alloc_req`` waits
+for the grant, because a raised request cannot be withdrawn, and the
+granted pages come back as ABORT_PAGE with no XFER_RDY sent. A request
+still queued in the partition behind another exchange's is withdrawn, and
+the abort then ends with ABORT_DONE and no ABORT_PAGE for that burst. An XFER_RDY already being sent is
 finished before ABORT_DONE. If a completed burst is waiting to be
 reported when the abort arrives, its pages are reported with PAGE first.
 If that was the last burst, the abort is then rejected, and otherwise it

@@ -16,6 +16,11 @@ class wbm_exchange;
   bit aborted;
   bit auto_traffic;
 
+  // abort that met a pending page request: its grant comes back as ABORT_PAGE
+  bit await_grant;
+  int grant_pages;
+  bit no_xrdy;
+
   // reports still expected: kinds, pages, indices and byte counts
   int exp_kind[$];
   int exp_page[$];
@@ -40,6 +45,9 @@ class wbm_exchange;
     bursts = 0;
     aborted = 0;
     auto_traffic = 0;
+    await_grant = 0;
+    grant_pages = 0;
+    no_xrdy = 0;
   endfunction
 
   // Pages the next request asks for

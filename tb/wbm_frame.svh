@@ -9,6 +9,7 @@ class wbm_frame;
   bit [31:0] words[$];
   bit err;
   bit credited;
+  bit cut;
   int gap;
 
   // header fields
@@ -41,6 +42,7 @@ class wbm_frame;
     serial = 0;
     err = 0;
     credited = 1;
+    cut = 0;
     gap = 0;
     sid = 0;
     oxid = 0;

@@ -59,6 +59,29 @@ module wbm_mac_driver
     all_cycles = 0;
   end
 
+  // Drive the first word of the next frame now, so that the next edge samples it
+  task automatic start_now();
+    if (current != null || queue.size() == 0)
+      return;
+    current = queue.pop_front();
+    index = 0;
+    gap = 0;
+    if (current.credited)
+      credits--;
+    sent++;
+    current.sof_time = $realtime;
+    valid <= 1;
+    sof <= 1;
+    eof <= current.words.size() == 1;
+    err <= (current.words.size() == 1) ? current.err : 1'b0;
+    data <= current.words[0];
+    index = 1;
+    if (index == current.words.size()) begin
+      arriving = current;
+      current = null;
+    end
+  endtask
+
   always @(posedge clk) begin
 
     // hold everything while the receive side is in reset
@@ -77,10 +100,11 @@ module wbm_mac_driver
       err <= 0;
     end else begin
 
-      // count returned credits, none while the core side is held in reset
+      // Count returned credits. A credit sampled at the fourth edge of a core reset was driven in
+      // its third rx cycle, the last in which one may still come.
       core_low = (core_rst_n === 1'b1) ? 0 : core_low + 1;
       if (credit === 1'b1) begin
-        if (core_low > 6)
+        if (core_low > 4)
           model.fail($sformatf("port %0d credit while core_rst_n is asserted", PORT));
         credits++;
         returned++;
@@ -126,7 +150,7 @@ module wbm_mac_driver
           current.sof_time = $realtime;
         valid <= 1;
         sof <= index == 0;
-        eof <= index == current.words.size() - 1;
+        eof <= index == current.words.size() - 1 && !current.cut;
         err <= (index == current.words.size() - 1) ? current.err : chance(10);
         data <= current.words[index];
         index++;

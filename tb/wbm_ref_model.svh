@@ -58,6 +58,7 @@ class wbm_ref_model;
   // landings in arrival order
   wbm_frame landing[PORTS][$];
   bit in_frame[PORTS];
+  bit [24:0] last_beat_addr[PORTS];
   longint last_accept_edge[PORTS];
 
   // transfer-ready words being collected
@@ -125,6 +126,7 @@ class wbm_ref_model;
       held[p] = 0;
       parked_page[p] = -1;
       in_frame[p] = 0;
+      last_beat_addr[p] = 0;
       last_accept_edge[p] = -1000;
       for (int i = 0; i < 64; i++)
         xch[p][i] = null;
@@ -229,7 +231,8 @@ class wbm_ref_model;
       cmds[p].push_back(c);
     end else if (op == OP_ABORT) begin
       x = (rxid < EXCHANGES) ? xch[p][rxid] : null;
-      if (x == null || x.state == X_ABORTING || x.state == X_CLOSING || x.state == X_ENDED) begin
+      if (x == null || x.state == X_ABORTING || x.state == X_CLOSING || x.state == X_ENDED
+          || x.oxid !== oxid || x.sid !== sid) begin
         c.may_reject = 1;
         cmds[p].push_back(c);
       end else begin
@@ -259,6 +262,8 @@ class wbm_ref_model;
     wbm_frame keep[$];
     wbm_frame f;
     p = x.port;
+    x.await_grant = x.state == X_REQUESTED && x.exp_kind.size() == 0;
+    x.grant_pages = 0;
     x.state = X_ABORTING;
     x.aborted = 1;
 
@@ -453,7 +458,9 @@ class wbm_ref_model;
       fail($sformatf("%s XFER_RDY word 4 %08h", x.name(), w[4]));
     if (w[5] !== 0 || w[8] !== 0)
       fail($sformatf("%s XFER_RDY words 5 and 8 %08h %08h", x.name(), w[5], w[8]));
-    if (x.state != X_REQUESTED && !(x.state == X_ABORTING && x.burst == null)) begin
+    if (x.no_xrdy)
+      fail($sformatf("%s XFER_RDY after an abort that met its pending request", x.name()));
+    if (x.state != X_REQUESTED && !(x.state == X_ABORTING && x.await_grant)) begin
       fail($sformatf("%s XFER_RDY without a pending request (state %0d)", x.name(), x.state));
       return;
     end
@@ -491,6 +498,7 @@ class wbm_ref_model;
     held[p] += pages;
     unbound += pages;
     if (x.state == X_ABORTING) begin
+      x.await_grant = 0;
       for (int k = 0; k < pages; k++) begin
         x.exp_kind.push_front(RSP_ABORT_PAGE);
         x.exp_page.push_front(-1);
@@ -514,6 +522,13 @@ class wbm_ref_model;
     int lowest;
     int found;
     int slot;
+
+    // fields that the kind does not use read 0
+    if ((kind != RSP_PAGE && kind != RSP_ABORT_PAGE && (page != 0 || index != 0))
+        || (kind != RSP_PAGE && bytes != 0))
+      fail($sformatf("port %0d report kind %0d rxid %0d carries page %0d index %0d bytes %0d",
+                     p, kind, rxid, page, index, bytes));
+
     if (kind == RSP_ACCEPT || kind == RSP_REJECT) begin
       if (cmds[p].size() == 0) begin
         fail($sformatf("port %0d report kind %0d with no command waiting", p, kind));
@@ -557,12 +572,9 @@ class wbm_ref_model;
                          p, c.op, c.oxid));
           return;
         end
-        if (c.op == OP_WRITE && (oxid !== c.oxid || rxid != 0))
-          fail($sformatf("port %0d REJECT of a write: oxid %04h rxid %0d, expected %04h and 0",
-                         p, oxid, rxid, c.oxid));
-        if (c.op == OP_ABORT && rxid != c.rxid)
-          fail($sformatf("port %0d REJECT of an abort: rxid %0d, expected %0d", p, rxid,
-                         c.rxid));
+        if (oxid !== c.oxid || rxid != ((c.op == OP_ABORT) ? c.rxid : 0))
+          fail($sformatf("port %0d REJECT of op %0d: oxid %04h rxid %0d, expected %04h and %0d",
+                         p, c.op, oxid, rxid, c.oxid, (c.op == OP_ABORT) ? c.rxid : 0));
         if (c.x != null && c.x.rxid >= 0)
           fail($sformatf("port %0d REJECT of a write that already had XFER_RDY", p));
         if (c.x != null) begin
@@ -621,6 +633,10 @@ class wbm_ref_model;
               found = i;
               break;
             end
+        if (found < 0 && x.await_grant) begin
+          grant_aborted(x, page, index);
+          return;
+        end
         if (found < 0) begin
           fail($sformatf("%s unexpected ABORT_PAGE page %0d index %0d", x.name(), page, index));
           return;
@@ -643,6 +659,8 @@ class wbm_ref_model;
           fail($sformatf("%s ABORT_DONE, expected kind %0d", x.name(), x.exp_kind[0]));
           return;
         end
+        if (x.await_grant && x.grant_pages == 0)
+          fail($sformatf("%s ABORT_DONE without the grant of its pending request", x.name()));
         for (int i = 0; i < landing[p].size(); i++)
           if (landing[p][i].x == x)
             fail($sformatf("%s ABORT_DONE before %s has landed", x.name(),
@@ -652,6 +670,43 @@ class wbm_ref_model;
       end
       default: fail($sformatf("port %0d report of unknown kind %0d", p, kind));
     endcase
+  endfunction
+
+  // A page granted to a request that was aborted while it waited
+  function void grant_aborted(wbm_exchange x, int page, int index);
+    int p;
+    int position;
+    p = x.port;
+    if (index != x.next_ro / 4096 + x.grant_pages || x.grant_pages >= x.request_size()) begin
+      fail($sformatf("%s ABORT_PAGE page %0d index %0d for a grant of at most %0d pages from %0d",
+                     x.name(), page, index, x.request_size(), x.next_ro / 4096));
+      return;
+    end
+    for (int i = 0; i < landing[p].size(); i++)
+      if (landing[p][i].x == x)
+        fail($sformatf("%s ABORT_PAGE page %0d before %s has landed", x.name(), page,
+                       landing[p][i].describe()));
+    if (page_state[page] != PG_FREE) begin
+      fail($sformatf("%s ABORT_PAGE of page %0d, which was not free (state %0d)", x.name(), page,
+                     page_state[page]));
+    end else begin
+      position = -1;
+      foreach (free_q[i])
+        if (free_q[i] == page) begin
+          position = i;
+          break;
+        end
+      if (fifo_order && position > unbound)
+        fail($sformatf("%s was granted page %0d ahead of %0d older free pages", x.name(), page,
+                       position - unbound));
+      if (position >= 0)
+        free_q.delete(position);
+    end
+    x.grant_pages++;
+    held[p]++;
+    page_state[page] = PG_GRANTED;
+    early[page] = 0;
+    page_reported(p, page);
   endfunction
 
   function void pop_expectation(wbm_exchange x, int i);
@@ -715,6 +770,11 @@ class wbm_ref_model;
     if (f.len < 0)
       f.len = 0;
 
+    // a frame cut by the next start word is dropped and not counted
+    if (f.cut) begin
+      f.outcome = OUT_BAD_FRAME;
+      return;
+    end
     if (!f.credited) begin
       f.outcome = OUT_NO_CREDIT;
       no_credit[p]++;
@@ -869,6 +929,9 @@ class wbm_ref_model;
     if (f.flushing && be == 0) begin
       if (!last)
         fail($sformatf("port %0d flush beat without last", p));
+      if (data !== 64'h0 || (f.beat > 0 && addr !== last_beat_addr[p]))
+        fail($sformatf("port %0d flush beat addr %07h data %016h, expected %07h and 0", p, addr,
+                       data, last_beat_addr[p]));
       note($sformatf("port %0d %s flushed after %0d beats", p, f.describe(), f.beat));
       void'(landing[p].pop_front());
       in_frame[p] = 0;
@@ -901,6 +964,7 @@ class wbm_ref_model;
         && page_state[f.burst.page[rel_page]] != PG_PARKED)
       fail($sformatf("port %0d %s writes page %0d, which its exchange no longer holds", p,
                      f.describe(), f.burst.page[rel_page]));
+    last_beat_addr[p] = addr;
     f.beat++;
     if (last || f.beat >= f.nbeats) begin
       void'(landing[p].pop_front());

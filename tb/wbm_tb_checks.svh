@@ -4,6 +4,7 @@
   int bw_ready_percent[PORTS];
   bit bw_hold_low[PORTS];
   int xrdy_ready_percent[PORTS];
+  bit xrdy_hold_low[PORTS];
   int rsp_ready_percent;
 
   // command and release queues of the stimulus
@@ -40,6 +41,7 @@
       bw_ready_percent[p] = 100;
       bw_hold_low[p] = 0;
       xrdy_ready_percent[p] = 100;
+      xrdy_hold_low[p] = 0;
       prev_bw_valid[p] = 0;
       prev_bw_ready[p] = 0;
       prev_bw_beat[p] = 0;
@@ -144,7 +146,7 @@
       prev_xrdy_valid[p] = !in_reset && xrdy_valid[p] === 1'b1;
       prev_xrdy_ready[p] = xrdy_ready[p] === 1'b1;
       prev_xrdy_word[p] = word;
-      xrdy_ready[p] <= chance(xrdy_ready_percent[p]);
+      xrdy_ready[p] <= !xrdy_hold_low[p] && chance(xrdy_ready_percent[p]);
     end
 
     // reports
@@ -253,9 +255,13 @@
   bit ring_stray_ok;
   bit [31:0] ring_header_word;
   bit ring_rst_seen;
+  bit ring_collect;
+  bit [31:0] ring_seen_header[$];
+  bit [31:0] ring_seen_data[$];
 
   initial begin
     ring_rst_seen = 0;
+    ring_collect = 0;
     ring_second_word = 0;
     ring_waiting = 0;
     ring_stray_ok = 0;
@@ -272,7 +278,10 @@
         model.fail($sformatf("ring response cut after its header (valid %b sop %b)",
                              ring_out_valid, ring_out_sop));
       ring_second_word = 0;
-      if (ring_waiting || ring_stray_ok) begin
+      if (ring_collect) begin
+        ring_seen_header.push_back(ring_header_word);
+        ring_seen_data.push_back(ring_out_data);
+      end else if (ring_waiting || ring_stray_ok) begin
         ring_resp_header.push_back(ring_header_word);
         ring_resp_data.push_back(ring_out_data);
       end else begin
@@ -291,23 +300,27 @@
   end
 
   // One request and its response; status -1 when none comes
+  // Drive on falling edges, because in one of the simulators a task that drives right after a
+  // rising edge races the design. With at_once set, the header goes out at once, for a caller
+  // that is already on a falling edge.
   task automatic ring_request(input int op, input int addr, input bit [31:0] wdata,
                               output int status, output bit [31:0] rdata,
-                              input int wait_cycles = 200);
+                              input int wait_cycles = 200, input bit at_once = 0);
     bit [31:0] header;
     ring_resp_header.delete();
     ring_resp_data.delete();
     ring_waiting = 1;
-    @(posedge ring_clk);
-    ring_in_valid <= 1;
-    ring_in_sop <= 1;
-    ring_in_data <= {4'(op), 4'h0, NODE, 16'(addr)};
-    @(posedge ring_clk);
-    ring_in_sop <= 0;
-    ring_in_data <= (op == 2) ? wdata : rand32();
-    @(posedge ring_clk);
-    ring_in_valid <= 0;
-    ring_in_data <= rand32();
+    if (!at_once)
+      @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_sop = 1;
+    ring_in_data = {4'(op), 4'h0, NODE, 16'(addr)};
+    @(negedge ring_clk);
+    ring_in_sop = 0;
+    ring_in_data = (op == 2) ? wdata : rand32();
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = rand32();
     status = -1;
     rdata = 0;
     for (int i = 0; i < wait_cycles && ring_resp_header.size() == 0; i++)

@@ -97,8 +97,17 @@
     return x;
   endfunction
 
+  // Length and quota mean nothing to an abort, so send random ones
+  function automatic void abort_as(wbm_exchange x, bit [15:0] oxid, bit [23:0] sid);
+    int len;
+    int quota;
+    len = rand32() % 32'h0100_0000;
+    quota = rand32() % 16;
+    queue_command(OP_ABORT, x.port, oxid, sid, len, quota, x.rxid, null);
+  endfunction
+
   function automatic void abort(wbm_exchange x);
-    queue_command(OP_ABORT, x.port, rand32(), rand32(), 0, 0, x.rxid, null);
+    abort_as(x, x.oxid, x.sid);
   endfunction
 
   // ------------------------------------------------------------------
@@ -334,13 +343,21 @@
     $display("%t: out of reset", $realtime);
   endtask
 
-  task automatic release_rx_reset(int p);
+  // With start set, the MAC's next frame begins on the first edge after the reset ends
+  task automatic release_rx_reset(int p, bit start = 0);
     case (p)
       0: @(negedge rx_clk[0]);
       1: @(negedge rx_clk[1]);
       2: @(negedge rx_clk[2]);
       default: @(negedge rx_clk[3]);
     endcase
+    if (start)
+      case (p)
+        0: u_mac0.start_now();
+        1: u_mac1.start_now();
+        2: u_mac2.start_now();
+        default: u_mac3.start_now();
+      endcase
     rx_rst_n[p] = 1;
   endtask
 

@@ -6,7 +6,7 @@
       "align": return 600.0;
       "backpressure": return 400.0;
       "pages": return 900.0;
-      "errors": return 400.0;
+      "errors": return 600.0;
       "reset_core": return 400.0;
       "reset_rx": return 600.0;
       "registers": return 300.0;
@@ -242,6 +242,10 @@
     mac_set_holes(3);
     $display("%t: traffic with backpressure for %0d cycles", $realtime, cycles);
     traffic(4'hF, cycles, 3, 12000, 0);
+
+    // tiny frames and short writes, so that tallies meet command and burst work
+    $display("%t: tiny frames with backpressure", $realtime);
+    traffic(4'hF, cycles / 2, 4, 2500, 1);
     for (int p = 0; p < PORTS; p++) begin
       bw_ready_percent[p] = 100;
       xrdy_ready_percent[p] = 100;
@@ -257,6 +261,7 @@
     wbm_exchange x;
     wbm_exchange w;
     wbm_exchange y;
+    wbm_exchange z;
     wbm_exchange group[$];
     wbm_exchange drain[$];
     wbm_exchange keep[$];
@@ -314,6 +319,23 @@
     reg_write(1024 + REG_PAGE_LIMIT + 1, 1024);
     finish_phase("page limit");
 
+    // land one frame in every exchange index of every port
+    $display("%t: every exchange index", $realtime);
+    group.delete();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < EXCHANGES; i++)
+        group.push_back(new_write(p, 40 + 8 * i + p, 1));
+    foreach (group[i]) begin
+      wait_burst(group[i], "every index");
+      if (group[i].rxid != i % EXCHANGES)
+        model.fail($sformatf("write %0d of port %0d took rxid %0d", i % EXCHANGES,
+                             group[i].port, group[i].rxid));
+    end
+    foreach (group[i])
+      send(group[i], 0, group[i].total);
+    foreach (group[i])
+      wait_ended(group[i], "every index");
+
     // fill every exchange index
     $display("%t: exchange indices", $realtime);
     group.delete();
@@ -334,11 +356,13 @@
     queue_command(OP_ABORT, 2, 16'h7777, 0, 0, 0, 40, null);
     wait_cycles(200);
 
-    // abort one exchange twice
+    // abort one exchange twice, and reject commands while the reports back up
     rsp_ready_percent = 0;
     abort(group[0]);
     abort(group[0]);
-    wait_cycles(100);
+    for (int i = 0; i < 10; i++)
+      queue_command(3, 2, 16'(16'h8000 + i), 24'h010203, 100, 1, i, null);
+    wait_cycles(300);
     rsp_ready_percent = 100;
     for (int i = 1; i < EXCHANGES; i++)
       abort(group[i]);
@@ -462,6 +486,85 @@
       wait_ended(group[i], "refill");
     wait_ended(w, "refill");
 
+    // abort a request that waits on the empty free list: its grant comes back as ABORT_PAGE
+    $display("%t: abort of a request that waits for pages", $realtime);
+    z = new_write(1, 8192, 2);
+    z.no_xrdy = 1;
+    for (int i = 0; i < 400 && z.rxid < 0; i++)
+      @(posedge core_clk);
+    wait_cycles(20);
+    abort(z);
+    wait_cycles(200);
+    if (z.state == X_ENDED)
+      model.fail("an abort that met a pending request ended before its grant");
+    for (int i = 0; i < 200 && backend_page.size() == 0; i++)
+      @(posedge core_clk);
+    queue_release(backend_port[0], backend_page[0], 0);
+    void'(backend_port.pop_front());
+    void'(backend_page.pop_front());
+    wait_ended(z, "pending abort");
+    if (z.grant_pages != 1)
+      model.fail($sformatf("pending abort: %0d pages came back, expected the one released",
+                           z.grant_pages));
+
+    // serve the requests of one port in the order in which they became pending
+    $display("%t: requests of one port in order", $realtime);
+    group.delete();
+    for (int i = 0; i < 3; i++)
+      group.push_back(new_write(2, 4096, 1));
+    for (int i = 0; i < 600 && (group[0].rxid < 0 || group[1].rxid < 0 || group[2].rxid < 0); i++)
+      @(posedge core_clk);
+    wait_cycles(20);
+    order.delete();
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 200 && backend_page.size() == 0; i++)
+        @(posedge core_clk);
+      queue_release(backend_port[0], backend_page[0], 0);
+      void'(backend_port.pop_front());
+      void'(backend_page.pop_front());
+      for (int i = 0; i < 300 && order.size() == k; i++) begin
+        @(posedge core_clk);
+        foreach (group[g])
+          if (group[g].burst != null && !group[g].aborted) begin
+            order.push_back(g);
+            group[g].aborted = 1;
+          end
+      end
+    end
+    if (order.size() != 3 || order[0] != 0 || order[1] != 1 || order[2] != 2)
+      model.fail($sformatf("grants on port 2 went to writes %p, expected 0 1 2", order));
+    foreach (group[i])
+      abort(group[i]);
+    foreach (group[i])
+      wait_ended(group[i], "request order");
+
+    // abort a request that is queued behind another of its port, which also waits for its grant
+    $display("%t: abort of a request queued behind another", $realtime);
+    y = new_write(1, 4096, 1);
+    z = new_write(1, 4096, 1);
+    z.no_xrdy = 1;
+    for (int i = 0; i < 400 && (y.rxid < 0 || z.rxid < 0); i++)
+      @(posedge core_clk);
+    wait_cycles(20);
+    abort(z);
+    wait_cycles(200);
+    if (z.state == X_ENDED)
+      model.fail("an abort of a queued request ended before its grant");
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 200 && backend_page.size() == 0; i++)
+        @(posedge core_clk);
+      queue_release(backend_port[0], backend_page[0], 0);
+      void'(backend_port.pop_front());
+      void'(backend_page.pop_front());
+      wait_cycles(100);
+    end
+    wait_burst(y, "queued abort");
+    abort(y);
+    wait_ended(y, "queued abort");
+    wait_ended(z, "queued abort");
+    if (z.grant_pages != 1)
+      model.fail($sformatf("queued abort: %0d pages came back, expected one", z.grant_pages));
+
     // return every page
     backend_auto = 1;
     while (backend_page.size() > 0) begin
@@ -499,6 +602,15 @@
     $display("%t: dropped frames", $realtime);
     x = new_write(0, 3 * 4096 + 100, 2);
     wait_burst(x, "errors");
+
+    // abort with another OX_ID, then another S_ID: both rejected, the exchange runs on
+    $display("%t: aborts that name the wrong write", $realtime);
+    abort_as(x, x.oxid ^ 16'h0100, x.sid);
+    abort_as(x, x.oxid, x.sid ^ 24'h000100);
+    wait_cycles(60);
+    if (x.state != X_BURST || model.cmds[0].size() != 0)
+      model.fail($sformatf("aborts with a wrong OX_ID or S_ID: %s in state %0d, %0d unanswered",
+                           x.name(), x.state, model.cmds[0].size()));
     send(x, 0, 1000);
     f = make_frame(x, 1000, 64);
     f.err = 1;
@@ -510,11 +622,22 @@
     f.words = f.words[0:4];
     f.err = 1;
     mac_push(0, f);
+    f = make_frame(x, 1000, 64);
+    f.words = f.words[0:9];
+    f.cut = 1;
+    f.gap = 0;
+    mac_push(0, f);
     f = make_frame(x, 1000, 500);
     f.build(0, x.sid, x.oxid, 16'd20, 1000, 64);
     mac_push(0, f);
     f = make_frame(x, 1000, 500);
     f.build(0, x.sid, x.oxid, 16'd40, 1000, 64);
+    mac_push(0, f);
+    f = make_frame(x, 1000, 500);
+    f.build(0, x.sid, x.oxid, 16'(EXCHANGES - 1), 1000, 64);
+    mac_push(0, f);
+    f = make_frame(x, 1000, 500);
+    f.build(0, x.sid, x.oxid, 16'(EXCHANGES), 1000, 64);
     mac_push(0, f);
     f = make_frame(x, 1000, 500);
     f.build(0, x.sid, x.oxid, 16'h0100 | 16'(x.rxid), 1000, 64);
@@ -604,9 +727,58 @@
     send(x, 8096, 96);
     wait_ended(x, "early release");
 
+    // park a release of the page that the translated frame behind a stalled landing will write
+    $display("%t: early release behind a stalled landing", $realtime);
+    x = new_write(2, 16384, 4);
+    wait_burst(x, "early release behind");
+
+    // the grant takes the pages at the head of the free list
+    for (int k = 0; k < 4; k++)
+      model.bind_page(x.burst, k, model.free_q[0], "early release behind");
+    for (int round = 0; round < 2; round++) begin
+      bw_hold_low[2] = 1;
+      send(x, 2048 * round, 2048);
+      send(x, 4096 * (round + 1), 2048);
+      wait_macs();
+      wait_cycles(80);
+      queue_release(2, x.burst.page[round + 1], 0);
+      wait_cycles(60);
+      reg_check(1024 + REG_REL_PARKED, "REL_PARKED");
+      reg_check(1024 + REG_FREE, "FREE");
+      bw_hold_low[2] = 0;
+      for (int i = 0; i < 3000 && model.landing[2].size() > 0; i++)
+        @(posedge core_clk);
+      wait_cycles(20);
+      reg_check(1024 + REG_FREE, "FREE");
+    end
+    abort(x);
+    wait_ended(x, "early release behind");
+
     // release on an empty port
     queue_release(3, 77, 0);
     finish_phase("releases");
+
+    // Hold each MAC's transfer-ready input low, then abort the write whose XFER_RDY is waiting.
+    // A second write of the port waits behind it for the builder.
+    $display("%t: abort against a waiting XFER_RDY", $realtime);
+    for (int p = 0; p < PORTS; p++) begin
+      xrdy_hold_low[p] = 1;
+      x = new_write(p, 3000, 1);
+      x2 = new_write(p, 600 + 100 * p, 1);
+      for (int i = 0; i < 600 && (x.rxid < 0 || x2.rxid < 0); i++)
+        @(posedge core_clk);
+      wait_cycles(100);
+      abort(x);
+      wait_cycles(100);
+      if (x.state == X_ENDED)
+        model.fail($sformatf("port %0d: abort ended before its XFER_RDY was sent", p));
+      xrdy_hold_low[p] = 0;
+      wait_ended(x, "waiting XFER_RDY");
+      wait_burst(x2, "behind a waiting XFER_RDY");
+      send(x2, 0, x2.total);
+      wait_ended(x2, "behind a waiting XFER_RDY");
+    end
+    finish_phase("waiting XFER_RDY");
 
     // abort during a stalled landing
     $display("%t: abort during landing", $realtime);
@@ -631,6 +803,9 @@
     wait_burst(x2, "reuse");
     if (x2.rxid != x.rxid)
       model.fail($sformatf("reused index %0d, expected %0d", x2.rxid, x.rxid));
+
+    // a late abort of the old write must not end the new one
+    abort(x);
     send(x, 0, 512);
     send(x2, 0, 4096 - 2048);
     send(x2, 2048, 2048);
@@ -647,6 +822,32 @@
     wait_cycles(100);
     abort(x);
     wait_ended(x, "crc abort");
+
+    // abort while a completed burst waits to be reported: PAGE first, then ABORT_DONE alone
+    $display("%t: abort against a completed burst", $realtime);
+    for (int last = 0; last < 2; last++) begin
+      x = new_write(2, (last == 1) ? 1000 : 4196, 1);
+      wait_burst(x, "completed burst");
+
+      // fill the port's report queue with rejects, so that the burst's reports wait in it
+      rsp_ready_percent = 0;
+      for (int i = 0; i < 8; i++)
+        queue_command(3, 2, 16'(16'hA000 + i), 24'h0, 1, 1, 0, null);
+      for (int ro = 0; ro < x.burst.len; ro += 2048)
+        send(x, ro, (x.burst.len - ro < 2048) ? x.burst.len - ro : 2048);
+      for (int i = 0; i < 3000 && x.state == X_BURST; i++)
+        @(posedge core_clk);
+      wait_cycles(50);
+      abort(x);
+      wait_cycles(100);
+      rsp_ready_percent = 100;
+      wait_ended(x, "completed burst");
+
+      // the last burst's DONE makes the abort a REJECT
+      wait_cycles(100);
+      if (model.cmds[2].size() != 0)
+        model.fail("abort against a completed burst was never answered");
+    end
     finish_phase("errors", 30000, 1);
   endtask
 
@@ -679,6 +880,11 @@
     for (int p = 0; p < PORTS; p++)
       mac_clear(p);
 
+    // the ring node answers busy while the core is in reset
+    ring_request(1, 1024 + REG_TOP_SCRATCH, 0, status, data);
+    if (status != 2)
+      model.fail($sformatf("ring read during the core reset: status %0d, expected 2", status));
+
     // access everything right after the reset
     queue_release(1, 5, 0);
     x = new_write(0, 8192, 2);
@@ -699,11 +905,25 @@
     send(x, 4099, 2048);
     send(x, 6147, 8192 - 6147);
     wait_ended(x, "after core reset");
+    if (x.burst != null && (x.burst.page[0] != 0 || x.burst.page[1] != 1))
+      model.fail($sformatf("first grant after the core reset has pages %0d and %0d, expected 0 and 1",
+                           x.burst.page[0], x.burst.page[1]));
     finish_phase("core reset");
 
     // send frames during a long reset (case 2)
     $display("%t: frames during a long core reset (case 2)", $realtime);
+
+    // assert the reset in the middle of a full-size frame on every port, with holes in it
+    mac_set_holes(30);
+    for (int p = 0; p < PORTS; p++) begin
+      f = new();
+      f.build(p, 24'h0, 16'h0, 16'd1, 0, 2048);
+      mac_push(p, f);
+    end
+    wait_cycles(150);
     assert_core_reset();
+    wait_cycles(10);
+    mac_set_holes(0);
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 4; i++) begin
         f = new();
@@ -753,6 +973,8 @@
     wbm_frame f;
     int status;
     bit [31:0] data;
+    bit [31:0] old_data;
+    bit [31:0] new_data;
     bit [3:0] others;
     configure_ports();
     for (int p = 0; p < PORTS; p++) begin
@@ -788,7 +1010,7 @@
       f = new();
       f.build(p, 24'h0, 16'h0, 16'd63, 0, 32);
       mac_push(p, f);
-      release_rx_reset(p);
+      release_rx_reset(p, 1);
       wait_cycles(100);
       model.rx_closed_window[p] = 0;
       bw_hold_low[p] = 0;
@@ -807,38 +1029,180 @@
       finish_phase($sformatf("rx%0d reset", p));
     end
 
-    // reset the ring during a write
+    // Reset the ring during a write, at once and two ring cycles after its data word. The first
+    // read after the reset has its header sampled on the first ring_clk edge, then the second.
     $display("%t: ring reset during a register access", $realtime);
-    reg_write(1024 + REG_TOP_SCRATCH, 32'h600D_0001);
-    fork
-      ring_request(2, 1024 + REG_TOP_SCRATCH, 32'hDEAD_BEEF, status, data, 20);
-      begin
-        repeat (3)
-          @(posedge ring_clk);
-        #2.0;
-        ring_rst_n = 0;
-      end
-    join
-    if (status != -1)
-      model.fail($sformatf("ring answered with status %0d across its own reset", status));
-    repeat (5)
-      @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1;
-    ring_request(1, 1024 + REG_TOP_SCRATCH, 0, status, data);
-    if (status == -1)
-      ring_request(1, 1024 + REG_TOP_SCRATCH, 0, status, data);
-    if (status != 0 || data != 32'h600D_0001)
-      model.fail($sformatf("after the ring reset SCRATCH reads %08h with status %0d", data,
-                           status));
-    reg_check(1024 + REG_TOP_SCRATCH, "SCRATCH");
+    for (int late = 0; late <= 2; late += 2) begin
+      old_data = 32'h600D_0001 + 32'(late);
+      new_data = 32'hDEAD_BEE0 + 32'(late);
+      reg_write(1024 + REG_TOP_SCRATCH, old_data);
+      fork
+        ring_request(2, 1024 + REG_TOP_SCRATCH, new_data, status, data, 20);
+        begin
+          repeat (2 + late)
+            @(posedge ring_clk);
+          #2.0;
+          ring_rst_n = 0;
+        end
+      join
+      if (status != -1)
+        model.fail($sformatf("ring answered with status %0d across its own reset", status));
+      repeat (5)
+        @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+
+      // The write may have crossed before the reset, so either value is right, but no late answer.
+      ring_request(1, 1024 + REG_TOP_SCRATCH, 0, status, data, 200, late == 0);
+      for (int attempt = 0; attempt < 10 && status != 0; attempt++)
+        ring_request(1, 1024 + REG_TOP_SCRATCH, 0, status, data);
+      if (status != 0 || (data != old_data && data != new_data))
+        model.fail($sformatf("after the ring reset SCRATCH reads %08h with status %0d", data,
+                             status));
+      else if (data == new_data)
+        $display("%t: the write cut by the ring reset was carried out", $realtime);
+      else
+        $display("%t: the write cut by the ring reset was dropped", $realtime);
+      model.top_scratch = data;
+      repeat (40)
+        @(posedge ring_clk);
+      reg_check(1024 + REG_TOP_SCRATCH, "SCRATCH");
+    end
     finish_phase("ring reset");
   endtask
 
   // ------------------------------------------------------------------
   // every register through the ring, and the read-return bus across a core reset
 
+  function automatic void ring_word(ref bit [33:0] words[$], input bit valid, input bit sop,
+                                    input bit [31:0] data);
+    words.push_back({valid, sop, data});
+  endfunction
+
+  function automatic void ring_idle(ref bit [33:0] words[$], input int cycles);
+    for (int i = 0; i < cycles; i++)
+      words.push_back({2'b00, rand32()});
+  endfunction
+
+  // Send a packet for another node, which must come out unchanged
+  function automatic void ring_foreign(ref bit [33:0] words[$], ref bit [31:0] pass[$],
+                                       input bit [31:0] header);
+    bit [31:0] data;
+    data = rand32();
+    ring_word(words, 1, 1, header);
+    ring_word(words, 1, 0, data);
+    pass.push_back(header);
+    pass.push_back(data);
+  endfunction
+
+  // Foreign packets pass through in order and unchanged, while requests for this node are
+  // answered around them
+  task automatic ring_mix();
+    bit [33:0] words[$];
+    bit [31:0] pass[$];
+    bit [31:0] want[$];
+    bit [31:0] got[$];
+    bit [31:0] value;
+    bit exact;
+    int found;
+
+    // a foreign request and a foreign response
+    $display("%t: ring traffic for other nodes", $realtime);
+    ring_foreign(words, pass, {4'h1, 4'h0, 8'h35, 16'h0403});
+    ring_foreign(words, pass, {4'h9, 4'h0, 8'h12, 16'h0100});
+
+    // a read, and a write right behind it that must be answered busy at once
+    void'(model.reg_read_expect(16'h0100, value, exact));
+    ring_word(words, 1, 1, {4'h1, 4'h0, NODE, 16'h0100});
+    ring_word(words, 1, 0, rand32());
+    want.push_back({4'h9, 4'h0, NODE, 16'h0100});
+    want.push_back(value);
+    ring_word(words, 1, 1, {4'h2, 4'h0, NODE, 16'h0203});
+    ring_word(words, 1, 0, 32'h1234_5678);
+    want.push_back({4'hA, 4'h2, NODE, 16'h0203});
+    want.push_back(32'h0);
+
+    // back-to-back foreign packets hold the read's answer back
+    for (int i = 0; i < 12; i++)
+      ring_foreign(words, pass, {4'(rand_range(1, 15)), 4'(rand32()), 8'(8'h40 + i),
+                                 16'(rand32())});
+    ring_idle(words, 1);
+    ring_foreign(words, pass, {4'h3, 4'h0, NODE, 16'h0400});
+    ring_idle(words, 20);
+
+    // a header without its data word is dropped, and the next request works
+    ring_word(words, 1, 1, {4'h1, 4'h0, NODE, 16'h0400});
+    ring_idle(words, 3);
+    ring_word(words, 1, 1, {4'h1, 4'h0, NODE, 16'h0800});
+    ring_word(words, 1, 0, rand32());
+    want.push_back({4'h9, 4'h1, NODE, 16'h0800});
+    want.push_back(32'h0);
+    ring_idle(words, 2);
+    ring_word(words, 1, 1, {4'h1, 4'h0, NODE, 16'h0503});
+    ring_word(words, 1, 0, rand32());
+    want.push_back({4'h9, 4'h1, NODE, 16'h0503});
+    want.push_back(32'h0);
+    ring_idle(words, 20);
+    void'(model.reg_read_expect(1024 + REG_TOP_SCRATCH, value, exact));
+    ring_word(words, 1, 1, {4'h1, 4'h0, NODE, 16'(1024 + REG_TOP_SCRATCH)});
+    ring_word(words, 1, 0, rand32());
+    ring_foreign(words, pass, {4'h2, 4'h0, 8'h20, 16'h0000});
+    want.push_back({4'h9, 4'h0, NODE, 16'(1024 + REG_TOP_SCRATCH)});
+    want.push_back(value);
+    ring_idle(words, 40);
+
+    // drive on falling edges, collect every packet that comes out
+    ring_seen_header.delete();
+    ring_seen_data.delete();
+    ring_collect = 1;
+    foreach (words[i]) begin
+      @(negedge ring_clk);
+      ring_in_valid = words[i][33];
+      ring_in_sop = words[i][32];
+      ring_in_data = words[i][31:0];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_sop = 0;
+    repeat (4)
+      @(posedge ring_clk);
+    ring_collect = 0;
+
+    // split this node's answers from the through traffic
+    got.delete();
+    foreach (ring_seen_header[i]) begin
+      if (ring_seen_header[i][23:16] == NODE && ring_seen_header[i][31:28] inside {4'h9, 4'hA}) begin
+        found = -1;
+        for (int k = 0; k < want.size(); k += 2)
+          if (want[k] == ring_seen_header[i]) begin
+            found = k;
+            break;
+          end
+        if (found < 0) begin
+          model.fail($sformatf("ring answer %08h %08h was not expected", ring_seen_header[i],
+                               ring_seen_data[i]));
+        end else begin
+          if (ring_seen_data[i] !== want[found + 1])
+            model.fail($sformatf("ring answer %08h has data %08h, expected %08h",
+                                 ring_seen_header[i], ring_seen_data[i], want[found + 1]));
+          want.delete(found + 1);
+          want.delete(found);
+        end
+      end else begin
+        got.push_back(ring_seen_header[i]);
+        got.push_back(ring_seen_data[i]);
+      end
+    end
+    for (int k = 0; k < want.size(); k += 2)
+      model.fail($sformatf("no ring answer %08h", want[k]));
+    if (got != pass)
+      model.fail($sformatf("through traffic %0d words, expected %0d unchanged and in order",
+                           got.size(), pass.size()));
+  endtask
+
   task automatic test_registers();
+    int status;
+    bit [31:0] data;
     int rw_port[3];
     bit [31:0] patterns[2];
     int unlisted[3];
@@ -892,6 +1256,7 @@
       reg_write(block * 256 + 3, 32'h1);
       reg_check(block * 256 + 3, "unmapped");
     end
+    ring_mix();
 
     // run traffic with the new registers
     $display("%t: traffic with written registers", $realtime);
@@ -909,6 +1274,12 @@
     assert_core_reset();
     wait_cycles(30);
     release_core_reset();
+
+    // a request within 31 cycles of the release is answered busy, and a retry then works
+    ring_request(1, 1024 + REG_TOP_SCRATCH, 0, status, data);
+    if (status != 2)
+      model.fail($sformatf("ring read right after a core reset: status %0d, expected 2", status));
+    reg_check(1024 + REG_TOP_SCRATCH, "SCRATCH");
     wait_cycles(600);
     finish_phase("registers", 30000, 1);
   endtask
