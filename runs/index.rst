@@ -79,3 +79,13 @@ not reached or the figure was not measured in that run.
      - -
      - -
      - 428,091 placed cells
+   * - First flat timing (06)
+     - both
+     - e05194b
+     - flat timing, routed
+     - +0.583
+     - 0
+     - +0.048
+     - -
+     - -
+     - -
