@@ -28,7 +28,7 @@ a finding stays open until the test or run that covers it passes.
        is left.
      - Workload run with mixed frame sizes, including short frames right
        behind full ones, reporting ``header_cycles`` over all frames.
-     - open
+     - passes: workload run, 8 cycles
    * - 2
      - The synchronizer was counted from the end word's sampling edge,
        but the pointer moved only after the input register and the
@@ -41,7 +41,7 @@ a finding stays open until the test or run that covers it passes.
      - Workload run long enough for the 106.25 and 105 MHz clocks to
        drift through every phase, reporting the largest
        ``header_cycles``.
-     - open
+     - passes: workload run, 8 cycles
    * - 3
      - An 8-page grant arrives in the cycle of a frame's lookup. Its eight
        page-map writes hold the single port, and the header latency
@@ -51,7 +51,7 @@ a finding stays open until the test or run that covers it passes.
        writes and report reads.
      - Run with commands and grants arriving during sustained traffic on
        the same port.
-     - open
+     - passes: workload run
    * - 4
      - The free list is empty, with head and tail on word 100. One
        release goes into the tail's combining register, the head then
@@ -62,7 +62,7 @@ a finding stays open until the test or run that covers it passes.
        from the combining register when both are on the same word.
      - Free-list pipeline model, and a bench run that drains the free
        list and refills it one release at a time.
-     - open
+     - passes: free-list model and pages run
    * - 5
      - With every partition input registered, ``bw_ready`` low for one
        cycle is seen a cycle late. A beat is taken as sent and 8 bytes are
@@ -74,7 +74,7 @@ a finding stays open until the test or run that covers it passes.
      - Runs with random backpressure on ``bw_ready``,
        ``mac_xrdy_ready`` and ``cmd_rsp_ready``, checking every byte and
        word.
-     - open
+     - passes: backpressure run
    * - 6
      - ``rx0_rst_n`` pulses while slot 0 is landing. The receive side
        restarts with four free slots and writes a new frame into slot 0
@@ -90,7 +90,7 @@ a finding stays open until the test or run that covers it passes.
        ``bw_ready`` held low, the core with all slots full, the ring
        during an access), each followed by an access in the first cycle
        after it, with credits counted.
-     - open
+     - passes: reset_core and reset_rx runs
    * - 7
      - After a core reset alone the free list reloads all 4,096 pages
        while the flash back end still holds 200 from before. Their later
@@ -103,7 +103,7 @@ a finding stays open until the test or run that covers it passes.
        dropped and counted.
      - Core-reset run with a back-end model that keeps the rule, ending
        with 4,096 free pages and all held counts at zero.
-     - open
+     - passes: reset_core run and ownership model
    * - 8
      - A frame lost to a bad CRC leaves its burst incomplete, and without
        an abort the port runs out of exchange indices. If an abort freed
@@ -116,7 +116,7 @@ a finding stays open until the test or run that covers it passes.
      - Page-ownership model with abort, and bench runs of an abort during
        landing, a bad-CRC frame followed by an abort, and a stale frame
        after its index is reused.
-     - open
+     - passes: ownership model and errors run
    * - 9
      - A 2,112-byte payload wraps inside its 2 KB slot and lands with its
        first 64 bytes overwritten and good status. A frame that starts
@@ -128,7 +128,7 @@ a finding stays open until the test or run that covers it passes.
        and that RO plus the length is at most the burst end.
      - Runs with an oversize frame and with a frame that ends past its
        burst, each dropped, counted and credited.
-     - open
+     - passes: errors run
    * - 10
      - An aborted page is reported and released while a frame is still
        landing in it with ``bw_ready`` held low. Pushing the release gives
@@ -140,7 +140,7 @@ a finding stays open until the test or run that covers it passes.
        of its port and counted, and the queue does not stall.
      - Release-check pipeline model, and a bench run with a back end that
        releases early.
-     - open
+     - passes: release-check model and errors run
    * - 11
      - At 2,200 by 570 um a partition has 631,000 um2 outside its
        memories. About 3,500 scan flops and 12,500 other cells need about
@@ -152,7 +152,7 @@ a finding stays open until the test or run that covers it passes.
        um, to be replaced by the first synthesis times 1.2.
      - Placement of the partition from its first synthesis, with the
        utilization script in CI.
-     - open
+     - passes: 51.7% after placement, checked in CI
    * - 12
      - The top has no ``rx_clk`` registers, so the partition's hold arcs
        at ``mac_rx_*`` include its receive-tree insertion. The top then
@@ -165,7 +165,7 @@ a finding stays open until the test or run that covers it passes.
        against flat timing.
      - Flat timing of both levels on extracted parasitics, with every
        partition port against its budget in all four placements.
-     - open
+     - passes: flat timing (run 06) after the budget moved to 4.6 ns
 
 A second review of the fixed plan found four more cases, and the plan was
 fixed for each of them.
@@ -192,7 +192,7 @@ fixed for each of them.
        accepted or its landing is flushed. Aborted-page reports wait until
        every accepted frame of the exchange has landed.
      - Directed bench case.
-     - open
+     - passes: ownership model and directed case
    * - 14
      - Frames that arrive during a core reset lose their credits, and the
        port can hang.
@@ -202,7 +202,7 @@ fixed for each of them.
        ``rx_clk`` reset restarts the MAC's count at four with no credit
        for the flushed slots, as the interface specification states.
      - Core reset with four credited frames on the wire.
-     - open
+     - passes: reset_core run
    * - 15
      - When the tail is one lap ahead of the head, the free list pops from
        the wrong register.
@@ -212,7 +212,7 @@ fixed for each of them.
        same lap.
      - Pop, release and pop after a reset, in the bench and in the
        free-list pipeline model.
-     - open
+     - passes: free-list model and pages run
    * - 16
      - A core reset during a register access leaves the ring node waiting
        indefinitely.
@@ -221,4 +221,28 @@ fixed for each of them.
        access with an error status on the ring. The node answers busy
        until both sides of the crossing are idle.
      - Core reset during a ring access, followed by an access.
-     - open
+     - passes: reset_core run
+
+Work after the plan found one more case, in the page-ownership model, and
+the interface was changed for it.
+
+.. list-table:: From the protocol models
+   :header-rows: 1
+   :widths: 4 30 8 30 22 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 17
+     - An abort named only the port and RX_ID. One sent before its
+       exchange's DONE was seen ended the next exchange that took the
+       same index.
+     - high
+     - An abort carries the OX_ID and S_ID of the write that it ends, and
+       one that does not match the exchange at its RX_ID is rejected.
+     - Ownership model, and the errors run's aborts with a wrong OX_ID and
+       a wrong S_ID.
+     - passes: errors run

@@ -16,8 +16,15 @@ class wbm_exchange;
   bit aborted;
   bit auto_traffic;
 
-  // abort that met a pending page request: its grant comes back as ABORT_PAGE
+  // when the current page request became pending, and whether it is the first burst's
+  longint pending_cycle;
+  bit first_request;
+
+  // abort that met a pending page request: a raised request's grant comes back as ABORT_PAGE,
+  // a queued one is withdrawn
   bit await_grant;
+  bit may_withdraw;
+  bit withdrawn;
   int grant_pages;
   bit no_xrdy;
 
@@ -45,7 +52,11 @@ class wbm_exchange;
     bursts = 0;
     aborted = 0;
     auto_traffic = 0;
+    pending_cycle = 0;
+    first_request = 1;
     await_grant = 0;
+    may_withdraw = 0;
+    withdrawn = 0;
     grant_pages = 0;
     no_xrdy = 0;
   endfunction

@@ -54,6 +54,7 @@ class wbm_ref_model;
   int free_q[$];
   int unbound;
   int parked_page[PORTS];
+  longint last_free_cycle;
 
   // landings in arrival order
   wbm_frame landing[PORTS][$];
@@ -87,6 +88,7 @@ class wbm_ref_model;
     core_in_reset = 1;
     core_closed_window = 0;
     closed_until = 0;
+    last_free_cycle = -1000;
     for (int p = 0; p < PORTS; p++) begin
       no_credit[p] = 0;
       closed[p] = 0;
@@ -226,6 +228,8 @@ class wbm_ref_model;
         x = given;
         if (x == null)
           x = new(p, oxid, sid, len, quota);
+        x.pending_cycle = cycle;
+        x.first_request = 1;
         c.x = x;
       end
       cmds[p].push_back(c);
@@ -257,12 +261,77 @@ class wbm_ref_model;
     return 0;
   endfunction
 
+  // Whether request o of a port became pending ahead of request x: 1 ahead, 0 behind, -1 unsure
+  function int request_ahead(wbm_exchange o, wbm_exchange x);
+    if (o.first_request && x.first_request)
+      return (o.pending_cycle < x.pending_cycle) ? 1 : 0;
+    if (o.pending_cycle + 32 < x.pending_cycle)
+      return 1;
+    if (x.pending_cycle + 32 < o.pending_cycle)
+      return 0;
+    return -1;
+  endfunction
+
+  // Where the page request of x stands when its abort arrives
+  function int request_standing(wbm_exchange x);
+    wbm_exchange o;
+    int order;
+    bit ahead;
+    bit unsure;
+    bit starved;
+    ahead = 0;
+    unsure = 0;
+    for (int i = 0; i < 64; i++) begin
+      o = xch[x.port][i];
+      if (o == null || o == x)
+        continue;
+      order = request_ahead(o, x);
+
+      // a request whose burst reports are still due may not be raised yet
+      if (o.state == X_REQUESTED && o.exp_kind.size() > 0) begin
+        if (order != 0)
+          unsure = 1;
+      end else if (o.state == X_REQUESTED
+                   || (o.state == X_ABORTING && o.await_grant && o.grant_pages == 0)) begin
+        if (order == 1 && !o.may_withdraw)
+          ahead = 1;
+        else if (order != 0)
+          unsure = 1;
+      end
+    end
+
+    // Count the request ahead as waiting only when no page has been freed lately, because a
+    // grant to it is seen here only when its XFER_RDY or ABORT_PAGE comes back.
+    starved = (free_count() == 0 && cycle - last_free_cycle > 8)
+              || int'(page_limit[x.port]) <= held[x.port];
+    if (ahead && starved)
+      return REQ_QUEUED;
+    if (!ahead && !unsure)
+      return REQ_RAISED;
+    return REQ_EITHER;
+  endfunction
+
   function void start_abort(wbm_exchange x);
     int p;
     wbm_frame keep[$];
     wbm_frame f;
+    int standing;
     p = x.port;
-    x.await_grant = x.state == X_REQUESTED && x.exp_kind.size() == 0;
+
+    // a raised request waits for its grant, a queued one is withdrawn
+    x.await_grant = 0;
+    x.may_withdraw = 0;
+    x.withdrawn = 0;
+    if (x.state == X_REQUESTED && x.exp_kind.size() == 0) begin
+      standing = request_standing(x);
+      x.await_grant = standing != REQ_QUEUED;
+      x.may_withdraw = standing == REQ_EITHER;
+      x.withdrawn = standing == REQ_QUEUED;
+      if (verbose || standing != REQ_RAISED)
+        note($sformatf("abort of %s meets its request %s", x.name(),
+                       (standing == REQ_RAISED) ? "raised" :
+                       (standing == REQ_QUEUED) ? "queued behind another" : "raised or queued"));
+    end
     x.grant_pages = 0;
     x.state = X_ABORTING;
     x.aborted = 1;
@@ -352,6 +421,7 @@ class wbm_ref_model;
   endfunction
 
   function void push_free(int p, int page);
+    last_free_cycle = cycle;
     page_state[page] = PG_FREE;
     free_q.push_back(page);
     if (held[p] > 0)
@@ -637,6 +707,11 @@ class wbm_ref_model;
           grant_aborted(x, page, index);
           return;
         end
+        if (found < 0 && x.withdrawn) begin
+          fail($sformatf("%s ABORT_PAGE page %0d index %0d for a request that was queued behind another and must be withdrawn",
+                         x.name(), page, index));
+          return;
+        end
         if (found < 0) begin
           fail($sformatf("%s unexpected ABORT_PAGE page %0d index %0d", x.name(), page, index));
           return;
@@ -659,8 +734,8 @@ class wbm_ref_model;
           fail($sformatf("%s ABORT_DONE, expected kind %0d", x.name(), x.exp_kind[0]));
           return;
         end
-        if (x.await_grant && x.grant_pages == 0)
-          fail($sformatf("%s ABORT_DONE without the grant of its pending request", x.name()));
+        if (x.await_grant && x.grant_pages == 0 && !x.may_withdraw)
+          fail($sformatf("%s ABORT_DONE without the grant of its raised request", x.name()));
         for (int i = 0; i < landing[p].size(); i++)
           if (landing[p][i].x == x)
             fail($sformatf("%s ABORT_DONE before %s has landed", x.name(),
@@ -1021,6 +1096,8 @@ class wbm_ref_model;
       x.state = X_CLOSING;
     end else begin
       x.state = X_REQUESTED;
+      x.pending_cycle = cycle;
+      x.first_request = 0;
     end
   endfunction
 

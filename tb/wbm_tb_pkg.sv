@@ -36,6 +36,11 @@ package wbm_tb_pkg;
   localparam int X_CLOSING = 4;
   localparam int X_ENDED = 5;
 
+  // where a page request stands at its abort
+  localparam int REQ_RAISED = 0;
+  localparam int REQ_QUEUED = 1;
+  localparam int REQ_EITHER = 2;
+
   // page states
   localparam int PG_FREE = 0;
   localparam int PG_GRANTED = 1;

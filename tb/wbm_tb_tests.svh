@@ -262,7 +262,9 @@
     wbm_exchange w;
     wbm_exchange y;
     wbm_exchange z;
+    wbm_exchange v;
     wbm_exchange group[$];
+    wbm_exchange later[$];
     wbm_exchange drain[$];
     wbm_exchange keep[$];
     int order[$];
@@ -291,6 +293,32 @@
       model.fail($sformatf("case 3: pages %0d then %0d after a release, expected 0 then 1",
                            first_page, y.burst.page[0]));
     finish_phase("lap");
+
+    // Request a later burst of index 1 into an empty queue, so that the request unit takes the
+    // page slot of the new head and not of the entry before it.
+    $display("%t: later burst of a second exchange", $realtime);
+    group.delete();
+    later.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      group.push_back(new_write(p, 64, 1));
+      later.push_back(new_write(p, 4096 + 64, 1));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_burst(group[p], "later burst");
+      wait_burst(later[p], "later burst");
+      send(later[p], 0, 2048);
+      send(later[p], 2048, 2048);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_bursts(later[p], 2, "later burst");
+      send(later[p], 4096, 64);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_ended(later[p], "later burst");
+      send(group[p], 0, 64);
+      wait_ended(group[p], "later burst");
+    end
+    finish_phase("later burst");
 
     // hold a port at its page limit
     $display("%t: page limit", $realtime);
@@ -538,32 +566,43 @@
     foreach (group[i])
       wait_ended(group[i], "request order");
 
-    // abort a request that is queued behind another of its port, which also waits for its grant
+    // abort a request queued behind another of its port, which is withdrawn
     $display("%t: abort of a request queued behind another", $realtime);
     y = new_write(1, 4096, 1);
     z = new_write(1, 4096, 1);
+    v = new_write(1, 4096, 1);
+    y.no_xrdy = 1;
     z.no_xrdy = 1;
-    for (int i = 0; i < 400 && (y.rxid < 0 || z.rxid < 0); i++)
+    for (int i = 0; i < 600 && (y.rxid < 0 || z.rxid < 0 || v.rxid < 0); i++)
       @(posedge core_clk);
     wait_cycles(20);
     abort(z);
-    wait_cycles(200);
-    if (z.state == X_ENDED)
-      model.fail("an abort of a queued request ended before its grant");
-    for (int k = 0; k < 2; k++) begin
-      for (int i = 0; i < 200 && backend_page.size() == 0; i++)
-        @(posedge core_clk);
-      queue_release(backend_port[0], backend_page[0], 0);
-      void'(backend_port.pop_front());
-      void'(backend_page.pop_front());
-      wait_cycles(100);
-    end
-    wait_burst(y, "queued abort");
+    wait_ended(z, "queued abort", 200);
+    if (z.grant_pages != 0)
+      model.fail($sformatf("queued abort: %0d pages came back, expected none", z.grant_pages));
+
+    // abort the raised request ahead of it, which waits for its grant
+    $display("%t: abort of the raised request ahead of it", $realtime);
     abort(y);
-    wait_ended(y, "queued abort");
-    wait_ended(z, "queued abort");
-    if (z.grant_pages != 1)
-      model.fail($sformatf("queued abort: %0d pages came back, expected one", z.grant_pages));
+    wait_cycles(200);
+    if (y.state == X_ENDED)
+      model.fail("an abort of a raised request ended before its grant");
+    for (int i = 0; i < 200 && backend_page.size() == 0; i++)
+      @(posedge core_clk);
+    queue_release(backend_port[0], backend_page[0], 0);
+    void'(backend_port.pop_front());
+    void'(backend_page.pop_front());
+    wait_ended(y, "raised abort");
+    if (y.grant_pages != 1)
+      model.fail($sformatf("raised abort: %0d pages came back, expected one", y.grant_pages));
+
+    // give the next page to the write behind the withdrawn one
+    queue_release(backend_port[0], backend_page[0], 0);
+    void'(backend_port.pop_front());
+    void'(backend_page.pop_front());
+    wait_burst(v, "behind a withdrawn request", 400);
+    abort(v);
+    wait_ended(v, "behind a withdrawn request");
 
     // return every page
     backend_auto = 1;
@@ -596,6 +635,7 @@
     wbm_exchange x2;
     wbm_frame f;
     int page;
+    int ro;
     bit [23:0] old_sid;
 
     // drop each kind of bad frame
@@ -727,32 +767,55 @@
     send(x, 8096, 96);
     wait_ended(x, "early release");
 
-    // park a release of the page that the translated frame behind a stalled landing will write
+    // Park a release of a page that the translated frame behind a stalled landing will write,
+    // in each in-flight entry of every port. A leading frame moves the next two to the other
+    // landing context, and a frame that crosses into the next page lists that page second.
     $display("%t: early release behind a stalled landing", $realtime);
-    x = new_write(2, 16384, 4);
-    wait_burst(x, "early release behind");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int round = 0; round < 4; round++) begin
+        x = new_write(p, 3 * 4096, 3);
+        wait_burst(x, "early release behind");
 
-    // the grant takes the pages at the head of the free list
-    for (int k = 0; k < 4; k++)
-      model.bind_page(x.burst, k, model.free_q[0], "early release behind");
-    for (int round = 0; round < 2; round++) begin
-      bw_hold_low[2] = 1;
-      send(x, 2048 * round, 2048);
-      send(x, 4096 * (round + 1), 2048);
-      wait_macs();
-      wait_cycles(80);
-      queue_release(2, x.burst.page[round + 1], 0);
-      wait_cycles(60);
-      reg_check(1024 + REG_REL_PARKED, "REL_PARKED");
-      reg_check(1024 + REG_FREE, "FREE");
-      bw_hold_low[2] = 0;
-      for (int i = 0; i < 3000 && model.landing[2].size() > 0; i++)
-        @(posedge core_clk);
-      wait_cycles(20);
+        // the grant takes the pages at the head of the free list
+        for (int k = 0; k < 3; k++)
+          model.bind_page(x.burst, k, model.free_q[0], "early release behind");
+        ro = 0;
+        if (round % 2 == 1) begin
+          send(x, 0, 64);
+          wait_macs();
+          for (int i = 0; i < 3000 && model.landing[p].size() > 0; i++)
+            @(posedge core_clk);
+          ro = 64;
+        end
+
+        // stall the first frame, translate the second, release its page
+        bw_hold_low[p] = 1;
+        send(x, ro, 64);
+        if (round < 2) begin
+          send(x, 4096, 64);
+          page = x.burst.page[1];
+        end else begin
+          send(x, 8192 - 32, 64);
+          page = x.burst.page[2];
+        end
+        wait_macs();
+        wait_cycles(40);
+        queue_release(p, page, 0);
+        wait_cycles(20);
+        reg_check(1024 + REG_REL_PARKED, "REL_PARKED");
+        reg_check(1024 + REG_FREE, "FREE");
+        bw_hold_low[p] = 0;
+        for (int i = 0; i < 3000 && model.landing[p].size() > 0; i++)
+          @(posedge core_clk);
+
+        // let the parked page and the aborted ones reach the free list before the next grant
+        wait_cycles(20);
+        abort(x);
+        wait_ended(x, "early release behind");
+        wait_cycles(80);
+      end
       reg_check(1024 + REG_FREE, "FREE");
     end
-    abort(x);
-    wait_ended(x, "early release behind");
 
     // release on an empty port
     queue_release(3, 77, 0);
@@ -762,6 +825,22 @@
     // A second write of the port waits behind it for the builder.
     $display("%t: abort against a waiting XFER_RDY", $realtime);
     for (int p = 0; p < PORTS; p++) begin
+
+      // abort a lone write, so that nothing else holds its abort back
+      xrdy_hold_low[p] = 1;
+      x = new_write(p, 2000, 1);
+      for (int i = 0; i < 600 && x.rxid < 0; i++)
+        @(posedge core_clk);
+      wait_cycles(100);
+      abort(x);
+      wait_cycles(100);
+      if (x.state == X_ENDED)
+        model.fail($sformatf("port %0d: abort of a lone write ended before its XFER_RDY was sent",
+                             p));
+      xrdy_hold_low[p] = 0;
+      wait_ended(x, "lone waiting XFER_RDY");
+
+      // abort with a second write waiting behind it
       xrdy_hold_low[p] = 1;
       x = new_write(p, 3000, 1);
       x2 = new_write(p, 600 + 100 * p, 1);
