@@ -37,6 +37,7 @@ TOP_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PORT_ABSTRACT)/wbm_port.lef
 
 .PHONY: abstract-wbm_port place-cedar_wbm report-cedar_wbm picture-cedar_wbm
+.PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm gds-cedar_wbm layout-cedar_wbm
 
 # Remake the placed abstract whenever the partition is placed again
 $(PLACED_ABSTRACT)/wbm_port.lef: $(wildcard $(PORT_PLACED) $(PORT_PLACED_SDC))
@@ -91,3 +92,47 @@ report-cedar_wbm:
 
 picture-cedar_wbm:
 	$(picture_top)
+
+# Stages after placement
+# Each stage starts from the database that the stage before saved, so a
+# changed stage does not run the earlier ones again.
+TOP_FINAL := $(TOP_FLOW)/final
+
+# Build the clock trees and repair timing behind them
+cts-cedar_wbm:
+	@test -s $(TOP_RESULTS)/3_place.odb || { echo "cts-cedar_wbm: no placed database, run make place-cedar_wbm"; exit 1; }
+	@echo "cts-cedar_wbm: from $(TOP_RESULTS)/3_place.odb, partition views in $(PORT_ABSTRACT)"
+	$(TOP_MAKE) do-cts
+	@grep -h "FLW-087[0-9]" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/4_1_cts.log
+
+# Route globally, with repair on the global routes
+grt-cedar_wbm:
+	@test -s $(TOP_RESULTS)/4_cts.odb || { echo "grt-cedar_wbm: no clock tree database, run make cts-cedar_wbm"; exit 1; }
+	@echo "grt-cedar_wbm: from $(TOP_RESULTS)/4_cts.odb"
+	$(TOP_MAKE) do-5_1_grt
+
+# Route in detail and fill the rows
+route-cedar_wbm:
+	@test -s $(TOP_RESULTS)/5_1_grt.odb || { echo "route-cedar_wbm: no global route database, run make grt-cedar_wbm"; exit 1; }
+	@echo "route-cedar_wbm: from $(TOP_RESULTS)/5_1_grt.odb"
+	$(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Write the final database, DEF, netlist and GDS with the partitions and
+# memories merged, and draw the top
+gds-cedar_wbm:
+	@test -s $(TOP_RESULTS)/5_route.odb || { echo "gds-cedar_wbm: no routed database, run make route-cedar_wbm"; exit 1; }
+	@test -s $(PORT_FINAL)/6_final.gds || { echo "gds-cedar_wbm: no partition GDS $(PORT_FINAL)/6_final.gds"; exit 1; }
+	@echo "gds-cedar_wbm: from $(TOP_RESULTS)/5_route.odb, partition GDS $(PORT_FINAL)/6_final.gds"
+	$(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds do-finish
+	$(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	  $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/
+	cd $(TOP_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/6_final.def \
+	  PICTURE=$(TOP_FINAL)/cedar_wbm.png \
+	  $(VIEWER_EXE) -exit -no_init $(ROOT)/flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture.log
+	@test -s $(TOP_FINAL)/cedar_wbm.png
+
+# Take the placed top to GDS
+layout-cedar_wbm:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-cedar_wbm grt-cedar_wbm route-cedar_wbm gds-cedar_wbm

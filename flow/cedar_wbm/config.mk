@@ -36,11 +36,11 @@ export CORNERS = slow fast
 
 # Floorplan
 # Across: 30.24 um west strip, partition 2,420.16 um, 300 um spine, and
-# margins of 10.08 um. Up: four partitions at a pitch of 632.52 um (612.36
+# margins of 10.08 um. Up: four partitions at a pitch of 647.64 um (627.48
 # plus a 20.16 um channel), a north strip of 300.30 um for the free list and
 # its logic, and margins of 11.34 and 10.08 um.
-export DIE_AREA = 0 0 2770.56 2831.64
-export CORE_AREA = 10.08 11.34 2760.48 2821.56
+export DIE_AREA = 0 0 2770.56 2892.12
+export CORE_AREA = 10.08 11.34 2760.48 2882.04
 export FOOTPRINT_TCL = $(CEDAR_WBM_DIR)/pins.tcl
 
 # The partition's tracks and flop swap serve the top unchanged. Shared tracks
@@ -74,3 +74,35 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CEDAR_WBM_DIR)/scan_stitch.tcl
+
+# Clock tree
+# The tree takes the partitions' own insertion delay from their timing views,
+# so the top's registers are balanced to the partitions' registers rather
+# than to their clock pins. Leaves stay at the kit's fanout limit of 8, and
+# the skew bound keeps the builder from spending skew on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+
+# Port budgets count from the registers' mean clock arrival, which exists only
+# once the tree is built. The hook reads the constraints again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC := $(SDC_FILE)
+export POST_CTS_TCL = $(CEDAR_WBM_DIR)/cts_repair.tcl
+
+# Hold into the free-list memories needs margin that the routed parasitics
+# take back.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing
+# Layer adjustments and the antenna diodes at the partitions' edges are set
+# in the hook, so that placement keeps the platform's estimate.
+export PRE_GLOBAL_ROUTE_TCL = $(CEDAR_WBM_DIR)/global_route.tcl
+
+# Detailed routing
+# Fill cells only, since the kit's decap cells break rule M1.b beside routed
+# wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# GDS
+# The partitions' layout is merged with the free-list memories.
+WBM_PORT_GDS ?= $(CEDAR_WBM_DIR)/../../build/flow/wbm_port/final/6_final.gds
+export ADDITIONAL_GDS += $(WBM_PORT_GDS)
