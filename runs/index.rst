@@ -89,3 +89,13 @@ not reached or the figure was not measured in that run.
      - -
      - -
      - -
+   * - Top to GDS, first sign-off (07)
+     - ``cedar_wbm``
+     - this commit
+     - GDS, whole sign-off
+     - +1.407
+     - 0
+     - +0.058
+     - free tracks only
+     - 5 (extra rules)
+     - 214,885 cells

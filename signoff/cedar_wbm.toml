@@ -53,3 +53,26 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.ack", "u_ring_node.core_busy"]
+reason = "request and acknowledge levels of the ring access and the core in-reset flag, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n", "core_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "each reset pin is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_addr", "u_ring_node.request_write", "u_ring_node.request_wdata", "u_ring_node.ack_rdata"]
+reason = "the access's address, direction and data are held while the request or acknowledge level is raised and read only once the synchronized level is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["rx*_rst_n", "core_rst_n"]
+to = ["u_port*.rx_rst_n", "u_port*.core_rst_n"]
+reason = "raw resets into the partitions, each released through the partition's own synchronizer, whose structure the partition's sign-off checks"

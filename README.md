@@ -8,27 +8,37 @@ a receive credit to the MAC as each frame leaves its slot. It is one top
 level, `cedar_wbm`, with a free list of 4,096 pages, and one port
 partition, `wbm_port`, hardened once and placed four times.
 
-<img src="doc/images/cedar_wbm_placed.png" width="360" alt="The placed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
+<img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 
-**The design is not signed off.** The figures below come from synthesis,
-placement and the testbench; routing and the whole sign-off of either level
-have not yet passed. What is open is listed under Status.
+**The design is not signed off.** Both levels have been taken to GDS once,
+and the partition has had one whole sign-off run (SIGNOFF FAIL, with
+every layout and deck check clean); the top's first whole run had not
+finished when these figures were taken. What is open is listed under
+Status and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 9.524 ns, slack >= 0 | partition +0.276 ns after placement; top +0.725 ns at global placement | runs 02 and 03 |
-| Landing of a 2048-byte frame | 280 cycles | 265 | testbench workload, dbcad08 |
-| Header to first buffer write | 12 cycles | 8 | testbench workload, dbcad08 |
-| Partition cells | 16,000 planned (32,000 locked) | 17,320 (16,345 logic cells) | runs 01, b78f0f8 |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.360 ns (sign-off timing, routed); top +0.583 ns flat | runs 05, 5d930fa; runs 06, e05194b |
+| Hold, fast corner | slack >= 0 | partition +0.060 ns; flat +0.048 ns | runs 05; runs 06 |
+| Landing of a 2048-byte frame | 280 cycles | 265 | testbench workload, 9b6f1a2 |
+| Header to first buffer write | 12 cycles | 8 | testbench workload, 9b6f1a2 |
+| Partition port budgets, four slots | every group | all met after two budgets moved | runs 06, e05194b |
+| Skew across partition ports | 300 ps | 133 ps | runs 06 |
+| Partition cells | 16,000 planned (32,000 locked) | 18,877 (17,790 logic cells) | runs 05, 5d930fa |
 | Top cells | 13,000 planned (26,000 locked) | 6,242 | runs 01, 0299ba4 |
-| Partition utilization, cells over core less memories | 52% +- 2 | 51.9% | runs 02, 4c79406 |
+| Partition utilization, cells over core less memories | 52% +- 2 | 51.7% | runs 05, 5d930fa |
 | Channels between partitions | 30 um at most | 20.16 um | runs 03, 4f373ff |
-| Die outline | near-square | 2,770.56 x 2,831.64 um | runs 03, 4f373ff |
-| Hold, fast corner | >= 0 | not measured | |
-| Static IR drop per rail | 2.0% partition, 1.0% top | not measured | |
-| DRC and LVS | clean | not run | |
+| Die outline | near-square | 2,770.56 x 2,892.12 um | flow settings, this commit |
+| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.13%; top not measured | runs 04, f3f3270 |
+| DRC and LVS | clean | partition clean; top not finished | runs 04, f3f3270 |
+| Line and branch coverage | 90% | 99.1% and 98.9% | testbench, 9b6f1a2 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | testbench, 9b6f1a2 |
+
+Figures marked run 04 come from the first layout of the partition, built
+from the RTL before commit dbcad08; the partition was rebuilt since (run
+05) and has not had a whole sign-off run on its current layout.
 
 ## Tools
 
@@ -49,6 +59,8 @@ Debian's `rumur`.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place-wbm_port`, `make place-cedar_wbm` | layout of each level through placement |
+| `make layout-wbm_port` | the partition from placement to GDS and its views |
+| `make flat` | flat timing of both levels against the partition's port budgets |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain, and the four-state reset check |
 
@@ -78,15 +90,25 @@ files.
 
 Closed:
 
-- Specification, interface specification, review table and protocol
-  models.
-- The whole RTL at full size with all 18 memories; `EXCHANGES` set to 16
-  from the first synthesis.
-- Both levels synthesized and placed at full size, within 5% of the period
-  at the slow corner.
+- Specification, interface specification, review table (17 rows, each
+  with its covering run passing) and the two protocol models.
+- The whole RTL at full size with all 18 memories; `EXCHANGES` is 16 from
+  the first synthesis.
+- The testbench: eight runs, all passing, with the landing and header
+  figures, coverage and mutants above their bars.
+- Both levels synthesized and placed at full size within 5% of the period;
+  the partition routed to GDS with its views; the top routed once.
+- Flat timing of both levels against the partition's port budgets, the
+  scan shift through every partition chain, and the four-state reset check.
 
 Open:
 
-- Testbench runs that still fail are listed in `signoff/pending`.
-- Clock trees, routing, GDS and the whole sign-off of both levels; flat
-  timing across the levels; IR drop; RTL freeze.
+- A whole sign-off of the partition on its current layout, and of the top;
+  the top rebuilt on the taller partition (its die is now 2,892.12 um
+  high). `signoff/pending` lists the known misses.
+- The top's grid has no Metal5 straps outside the free-list memories, and
+  the top's logic sits in the spine rather than the north strip, because
+  fencing it there overflowed (runs 03).
+- Two surviving mutants: the park check ignoring in-flight entry 2, and
+  the XFER_RDY builder's idle flag stuck on one port.
+- RTL freeze, and the hand-off views and pin-order notes for integration.
