@@ -2,7 +2,7 @@ Top to GDS and its first whole sign-off
 =======================================
 
 The top placed in run 03 was taken through its clock tree, routing and
-GDS with the partitions' GDS merged (flow of this commit), from the top's
+GDS with the partitions' GDS merged (flow of commit 93fbc51), from the top's
 netlist synthesized before commit dbcad08 and the partition's views of
 run 04. Each stage took under a minute.
 

@@ -91,7 +91,7 @@ not reached or the figure was not measured in that run.
      - -
    * - Top to GDS, first sign-off (07)
      - ``cedar_wbm``
-     - this commit
+     - 93fbc51
      - GDS, whole sign-off
      - +1.407
      - 0
@@ -99,3 +99,13 @@ not reached or the figure was not measured in that run.
      - free tracks only
      - 5 (extra rules)
      - 214,885 cells
+   * - Both levels rebuilt, flat timing (08)
+     - both
+     - 93fbc51
+     - GDS, flat timing
+     - +0.389
+     - 0
+     - -0.025
+     - -
+     - -
+     - -

@@ -20,21 +20,21 @@ Status and in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.360 ns (sign-off timing, routed); top +0.583 ns flat | runs 05, 5d930fa; runs 06, e05194b |
-| Hold, fast corner | slack >= 0 | partition +0.060 ns; flat +0.048 ns | runs 05; runs 06 |
-| Landing of a 2048-byte frame | 280 cycles | 265 | testbench workload, 9b6f1a2 |
-| Header to first buffer write | 12 cycles | 8 | testbench workload, 9b6f1a2 |
-| Partition port budgets, four slots | every group | all met after two budgets moved | runs 06, e05194b |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.360 ns (sign-off timing, routed); both levels flat +0.389 ns | runs 05, 5d930fa; runs 08, 93fbc51 |
+| Hold, fast corner | slack >= 0 | partition +0.060 ns; flat -0.025 ns on the read-return entry | runs 05; runs 08, 93fbc51 |
+| Landing of a 2048-byte frame | 280 cycles | 265 | testbench workload, b826955 |
+| Header to first buffer write | 12 cycles | 8 | testbench workload, b826955 |
+| Partition port budgets, four slots | every group | all met, after two budgets moved in run 06 | runs 08, 93fbc51 |
 | Skew across partition ports | 300 ps | 133 ps | runs 06 |
 | Partition cells | 16,000 planned (32,000 locked) | 18,877 (17,790 logic cells) | runs 05, 5d930fa |
 | Top cells | 13,000 planned (26,000 locked) | 6,242 | runs 01, 0299ba4 |
 | Partition utilization, cells over core less memories | 52% +- 2 | 51.7% | runs 05, 5d930fa |
 | Channels between partitions | 30 um at most | 20.16 um | runs 03, 4f373ff |
-| Die outline | near-square | 2,770.56 x 2,892.12 um | flow settings, this commit |
+| Die outline | near-square | 2,770.56 x 2,892.12 um | flow settings, 93fbc51 |
 | Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.13%; top not measured | runs 04, f3f3270 |
 | DRC and LVS | clean | partition clean; top not finished | runs 04, f3f3270 |
-| Line and branch coverage | 90% | 99.1% and 98.9% | testbench, 9b6f1a2 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | testbench, 9b6f1a2 |
+| Line and branch coverage | 90% | 99.1% and 98.9% | testbench of b826955 before its last three mutant tests |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 3 of the 5 survivors caught by hand since | testbench of b826955 before its last three mutant tests |
 
 Figures marked run 04 come from the first layout of the partition, built
 from the RTL before commit dbcad08; the partition was rebuilt since (run
@@ -86,6 +86,8 @@ files.
 - [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models
 - [runs/index.rst](runs/index.rst): the table of runs and their records
 
+CI's last run before this commit passed all nine checks.
+
 ## Status
 
 Closed:
@@ -109,6 +111,9 @@ Open:
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than the north strip, because
   fencing it there overflowed (runs 03).
-- Two surviving mutants: the park check ignoring in-flight entry 2, and
-  the XFER_RDY builder's idle flag stuck on one port.
+- Two surviving mutants in the write path (the restart pointer after a
+  flush with no landing started, and the land pointer never toggling),
+  which show only when a receive-side flush falls in the one cycle
+  between two landings. The three others of that draw are caught by tests
+  added since, seen in hand runs; the next sign-off run measures them.
 - RTL freeze, and the hand-off views and pin-order notes for integration.
