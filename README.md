@@ -86,8 +86,6 @@ files.
 - [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models
 - [runs/index.rst](runs/index.rst): the table of runs and their records
 
-CI's last run before this commit passed all nine checks.
-
 ## Status
 
 Closed:
