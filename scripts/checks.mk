@@ -11,11 +11,11 @@ CHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 checks: scan-shift scan-shift-bad xcheck xcheck-bad
 
 # Netlists and chain clocks of each level, chain 0 first
-SCAN_LEVELS ?= wbm_port
+SCAN_LEVELS ?= wbm_port cedar_wbm
 SCAN_NETLISTS_wbm_port ?= $(BUILD)/flow/wbm_port/wbm_port_placed.v
 SCAN_CHAINS_wbm_port := core_clk core_clk core_clk core_clk rx_clk
-SCAN_NETLISTS_cedar_wbm ?= $(BUILD)/flow/cedar_wbm/results/ihp-sg13g2/cedar_wbm/base/3_place.v \
-	$(BUILD)/flow/wbm_port/wbm_port_placed.v
+SCAN_NETLISTS_cedar_wbm ?= $(BUILD)/flow/cedar_wbm/final/6_final.v \
+	$(BUILD)/flow/wbm_port/final/6_final.v
 SCAN_CHAINS_cedar_wbm := core_clk core_clk core_clk core_clk rx0_clk rx1_clk rx2_clk rx3_clk ring_clk
 
 # Shift through every chain of a level: level, folder, netlists

@@ -171,35 +171,71 @@ proc cedar_link { block insts net } {
 set band [expr {60.0 * [$block getDbUnitsPerMicron]}]
 set linked 0
 
-# Split the core flops into four segments, one ahead of each core chain
-# Chain k then runs scan_in[k], segment k, and chain k of u_port0 to u_port3.
-set first_port NULL
+# Split the core flops into four segments, one behind each core chain
+# Chain k then runs scan_in[k], chain k of u_port0 to u_port3, and segment k
+# to scan_out[k]. The segments sit behind the last partition so that every
+# partition input keeps the net that the RTL gives it.
+proc cedar_port_ahead { net } {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+set last_port NULL
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "wbm_port" && [regexp {u_port0$} [$inst getName]]} {
-    set first_port $inst
+  if {[[$inst getMaster] getName] eq "wbm_port" && [regexp {u_port3$} [$inst getName]]} {
+    set last_port $inst
   }
 }
-if {$first_port eq "NULL"} {
-  utl::error FLW 842 "Partition u_port0 was not found."
+if {$last_port eq "NULL"} {
+  utl::error FLW 842 "Partition u_port3 was not found."
 }
 set core_flops [cedar_band_order [dict get $domains core_clk] $band]
 set size [expr {([llength $core_flops] + 3) / 4}]
 for {set chain 0} {$chain < 4} {incr chain} {
   set segment [lrange $core_flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
   set insts [cedar_with_second_stages $segment $second_stage]
-  set entry [$first_port findITerm "scan_in\[$chain\]"]
-  set net [$entry getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 843 "u_port0/scan_in\[$chain\] is not connected."
+  set exit [$last_port findITerm "scan_out\[$chain\]"]
+  set exit_net [$exit getNet]
+  if {$exit_net eq "NULL"} {
+    utl::error FLW 843 "u_port3/scan_out\[$chain\] is not connected."
   }
-  if {[cedar_port_behind $net] ne "scan_in\[$chain\]"} {
-    utl::error FLW 844 "u_port0/scan_in\[$chain\] is not fed from the port scan_in\[$chain\]."
+  if {[cedar_port_ahead $exit_net] ne "scan_out\[$chain\]"} {
+    utl::error FLW 844 "u_port3/scan_out\[$chain\] does not drive the port scan_out\[$chain\]."
   }
-  $entry disconnect
-  set last [cedar_link $block $insts $net]
-  $entry connect $last
+
+  # Feed the segment from the partition pin, then hand its old loads to the last flop
+  $exit disconnect
+  set start [odb::dbNet_create $block "scan_u_port3_out_$chain"]
+  $exit connect $start
+  set last [cedar_link $block $insts $start]
+  foreach iterm [$exit_net getITerms] {
+    $iterm disconnect
+    $iterm connect $last
+  }
+  foreach bterm [$exit_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $last
+  }
+  odb::dbNet_destroy $exit_net
   incr linked [llength $insts]
-  utl::info FLW 845 "Chain $chain on core_clk: [llength $insts] top flops ahead of u_port0, the last [[lindex $insts end] getName]."
+  utl::info FLW 845 "Chain $chain on core_clk: [llength $insts] top flops behind u_port3, the last [[lindex $insts end] getName]."
 }
 
 # Stitch the ring chain from scan_in[8] to scan_out[8]

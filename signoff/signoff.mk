@@ -1,0 +1,49 @@
+# Sign-off of every level
+
+SIGNOFF_EXE ?= signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+.PHONY: signoff signoff-build signoff-wbm_port signoff-cedar_wbm signoff-scripts
+
+# Rebuild both levels from the RTL to GDS, the partition first
+SIGNOFF_BUILD_STEPS := synth-wbm_port place-wbm_port layout-wbm_port \
+	synth-cedar_wbm place-cedar_wbm layout-cedar_wbm
+signoff-build:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_BUILD_STEPS)
+
+# Run the whole sign-off of one level
+# The command empties its own folder, so its log is kept beside it.
+define signoff_level
+.PHONY: signoff-$(1)
+signoff-$(1):
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff-$(1): log in $(SIGNOFF_LOGS)/$(1).log"
+	@set -o pipefail; $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_CORES) 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/$(1).log | grep --line-buffered -E '^(SIGNOFF|FAIL|ERROR)' ; \
+	  status=$$$$?; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$(1).log && exit 0; \
+	  echo "signoff-$(1): no SIGNOFF PASS (exit $$$$status)"; exit 1
+endef
+$(foreach level,wbm_port cedar_wbm,$(eval $(call signoff_level,$(level))))
+
+# The project's own scripts on the signed layouts
+SIGNOFF_SCRIPTS := flat scan-shift-wbm_port scan-shift-cedar_wbm xcheck
+signoff-scripts:
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff-scripts: $$step"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all passed"
+
+# Build, sign off each level and run the scripts, then list every step that failed
+signoff:
+	@failed=""; \
+	for step in signoff-build signoff-wbm_port signoff-cedar_wbm signoff-scripts; do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	  if [ "$$step" = signoff-build ] && [ -n "$$failed" ]; then break; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"
