@@ -24,12 +24,17 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL" || ([string match sg13g2_buf_* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1)} {
     continue
   }
+  # Move the driver and its loads to a new net, so that the port keeps its net
+  # A net left with the port's name but without the port reads, in a netlist
+  # written from the DEF, as a second driver of the port.
   set buffer [odb::dbInst_create $block $port_buffer "output_buffer_$buffered"]
-  set port_net [odb::dbNet_create $block "output_net_$buffered"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  set inner_net [odb::dbNet_create $block "output_net_$buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $net
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
