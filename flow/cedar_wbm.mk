@@ -37,7 +37,7 @@ TOP_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PORT_ABSTRACT)/wbm_port.lef
 
 .PHONY: abstract-wbm_port place-cedar_wbm report-cedar_wbm picture-cedar_wbm
-.PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm gds-cedar_wbm layout-cedar_wbm
+.PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm eco-cedar_wbm gds-cedar_wbm views-cedar_wbm layout-cedar_wbm
 
 # Remake the placed abstract whenever the partition is placed again
 $(PLACED_ABSTRACT)/wbm_port.lef: $(wildcard $(PORT_PLACED) $(PORT_PLACED_SDC))
@@ -117,6 +117,23 @@ route-cedar_wbm:
 	@echo "route-cedar_wbm: from $(TOP_RESULTS)/5_1_grt.odb"
 	$(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair the last hold misses on the routed top, the fast corner alone loaded
+# The stage reads the filled database and writes the one that the GDS stage
+# reads, so that it can run again without routing again.
+TOP_ECO_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(PORT_ABSTRACT)/wbm_port_fast.lib
+eco-cedar_wbm:
+	@test -s $(TOP_RESULTS)/5_3_fillcell.odb || { echo "eco-cedar_wbm: no routed database, run make route-cedar_wbm"; exit 1; }
+	@echo "eco-cedar_wbm: from $(TOP_RESULTS)/5_3_fillcell.odb"
+	ECO_LIBS="$(TOP_ECO_LIBS)" ECO_ODB_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_4_eco.odb \
+	  ECO_SDC=$(TOP_SDC) ECO_RC_TCL=$(KIT_DIR)/setRC.tcl ECO_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  ECO_LAYERS=Metal2-TopMetal1 ECO_HOLD_MARGIN=0.1 ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  ECO_REPORT_DIR=$(TOP_FLOW)/reports/ihp-sg13g2/cedar_wbm/base \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco.tcl \
+	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log; exit 1; }
+	@grep -A1 "^eco:\|FLW-0990" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+
 # Write the final database, DEF, netlist and GDS with the partitions and
 # memories merged, and draw the top
 gds-cedar_wbm:
@@ -133,6 +150,30 @@ gds-cedar_wbm:
 	  $(VIEWER_EXE) -exit -no_init $(ROOT)/flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture.log
 	@test -s $(TOP_FINAL)/cedar_wbm.png
 
-# Take the placed top to GDS
+# Views of the top for the chip, each corner in a session of its own
+TOP_VIEWS := $(TOP_FLOW)/views
+TOP_VIEW_LIBS_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(PORT_VIEWS)/wbm_port_slow.lib
+TOP_VIEW_LIBS_typ := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(PORT_VIEWS)/wbm_port_typ.lib
+TOP_VIEW_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(PORT_VIEWS)/wbm_port_fast.lib
+
+views-cedar_wbm:
+	@test -s $(TOP_RESULTS)/6_final.odb || { echo "views-cedar_wbm: no final database, run make gds-cedar_wbm"; exit 1; }
+	mkdir -p $(TOP_VIEWS)
+	@for corner in slow typ fast; do \
+	  echo "views-cedar_wbm: $$corner corner"; \
+	  case $$corner in slow) libs="$(TOP_VIEW_LIBS_slow)";; typ) libs="$(TOP_VIEW_LIBS_typ)";; fast) libs="$(TOP_VIEW_LIBS_fast)";; esac; \
+	  VIEW_CELL=cedar_wbm VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_LEFS="$(TOP_LEFS)" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(TOP_SDC) VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(TOP_VIEWS) \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/views.tcl \
+	    > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { cat $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	  test -s $(TOP_VIEWS)/cedar_wbm_$$corner.lib || { echo "views-cedar_wbm: no $$corner view"; exit 1; }; \
+	done
+	@test -s $(TOP_VIEWS)/cedar_wbm.lef
+	@echo "views-cedar_wbm: wrote $(TOP_VIEWS)"
+
+# Take the placed top to GDS and its views
 layout-cedar_wbm:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-cedar_wbm grt-cedar_wbm route-cedar_wbm gds-cedar_wbm
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-cedar_wbm grt-cedar_wbm route-cedar_wbm eco-cedar_wbm gds-cedar_wbm views-cedar_wbm

@@ -138,9 +138,9 @@ views-wbm_port:
 	@for corner in $(PORT_VIEW_CORNERS); do \
 	  echo "views-wbm_port: $$corner corner"; \
 	  case $$corner in slow) libs="$(PORT_LIBS_slow)";; typ) libs="$(PORT_LIBS_typ)";; fast) libs="$(PORT_LIBS_fast)";; esac; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_LEFS="$(PORT_LEFS)" VIEW_ODB=$(PORT_RESULTS)/6_final.odb \
+	  VIEW_CELL=wbm_port VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_LEFS="$(PORT_LEFS)" VIEW_ODB=$(PORT_RESULTS)/6_final.odb \
 	  VIEW_SDC=$(PORT_SDC) VIEW_SPEF=$(PORT_RESULTS)/6_final.spef VIEW_DIR=$(PORT_VIEWS) \
-	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/wbm_port/views.tcl \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/views.tcl \
 	    > $(PORT_VIEWS)/views_$$corner.log 2>&1 || { cat $(PORT_VIEWS)/views_$$corner.log; exit 1; }; \
 	  test -s $(PORT_VIEWS)/wbm_port_$$corner.lib || { echo "views-wbm_port: no $$corner view"; exit 1; }; \
 	done

@@ -1,4 +1,4 @@
-# Partition views for the top
+# Timing views and abstract of a routed level
 
 # Read one corner's libraries and the routed partition
 foreach lib $::env(VIEW_LIBS) {
@@ -22,11 +22,12 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model of this corner
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name wbm_port_$corner -cell_name wbm_port $::env(VIEW_DIR)/wbm_port_$corner.lib
-puts "views: wrote $::env(VIEW_DIR)/wbm_port_$corner.lib"
+set cell $::env(VIEW_CELL)
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(VIEW_DIR)/${cell}_$corner.lib
+puts "views: wrote $::env(VIEW_DIR)/${cell}_$corner.lib"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/wbm_port.lef
-  puts "views: wrote $::env(VIEW_DIR)/wbm_port.lef"
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$cell.lef
+  puts "views: wrote $::env(VIEW_DIR)/$cell.lef"
 }
