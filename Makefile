@@ -9,7 +9,7 @@ THREADS ?= 8
 all: sim
 
 help:
-	@echo "targets: model sim synth place signoff ci"
+	@echo "targets: model sim synth place layout-wbm_port layout-cedar_wbm flat checks handoff signoff ci"
 
 # tool invocations, kept apart so that the tools can change
 include tools/tools.mk
@@ -29,6 +29,9 @@ include tools/tools.mk
 # synthesis, layout and checks of each level
 -include flow/flow.mk
 -include flow/cedar_wbm.mk
+
+# hand-off views of both levels
+-include flow/handoff.mk
 
 # sign-off
 -include signoff/signoff.mk

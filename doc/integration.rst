@@ -1,0 +1,187 @@
+Cedar-WBM integration notes
+===========================
+
+Cedar-WBM is handed over as two levels: the top ``cedar_wbm``, and the port
+partition ``wbm_port``, which is hardened once and placed four times inside
+it as ``u_port0`` to ``u_port3``. These notes are for you if you place the
+block in the adapter chip, or if you own the MAC interfaces on its west
+edge or the buffer controller on its east edge. What the ports do is given
+in the interface specification, and the floorplan and clocking in the plan.
+
+Hand-off
+--------
+
+``make handoff`` collects the views of both levels from the build folder
+into ``build/handoff``, one folder for each level (``HANDOFF_DIR`` moves
+it). You must first take both levels from placement to GDS and the
+partition to its views, with ``make layout-wbm_port`` and
+``make layout-cedar_wbm``, which also write the views. The target stops with the name of every input
+that is missing, and it fails when the pin orders below differ from the
+layouts, so that you never receive notes that describe older pins.
+``make pin-order`` writes them again from the current layouts.
+``SHA256SUMS`` lists every file with its checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``wbm_port/``
+     - ``cedar_wbm/``
+   * - GDS, memories merged
+     - ``wbm_port.gds``
+     - ``cedar_wbm.gds``, with the four partitions merged
+   * - LEF abstract
+     - ``wbm_port.lef``
+     - ``cedar_wbm.lef``
+   * - Liberty, one per corner
+     - ``wbm_port_slow.lib``, ``wbm_port_typ.lib``, ``wbm_port_fast.lib``
+     - ``cedar_wbm_slow.lib``, ``cedar_wbm_typ.lib``, ``cedar_wbm_fast.lib``
+   * - netlist
+     - ``wbm_port.v``
+     - ``cedar_wbm.v``, with ``wbm_port`` as a cell
+   * - SPEF
+     - ``wbm_port.spef``
+     - ``cedar_wbm.spef``
+   * - SDC, one per mode
+     - ``wbm_port_func.sdc``, ``wbm_port_shift.sdc``
+     - ``cedar_wbm_func.sdc``, ``cedar_wbm_shift.sdc``
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32
+V, -40 C, with the memories' -55 C views). The kit's extraction rules hold
+one process corner, so one SPEF of each level serves all three. Each
+level's timing views are written one corner to a session, from its
+constraints without the neighbours' drivers, so that the fast view keeps
+its own clock-to-output.
+
+Each SDC sets its mode (``func`` or ``shift``) and reads the level's
+constraints, ``wbm_port_flow.sdc`` or ``cedar_wbm_flow.sdc``, which stand
+beside it. Port budgets count from the mean clock arrival at the level's
+registers, which the constraints take from the sign-off command's SDC
+procedures (``at_mean_arrival``). Your timer must therefore see the
+sign-off command's installation when it reads them.
+
+The netlists leave out the antenna diodes (``sg13g2_antennanp``), which the
+flow treats as physical cells: 183 in the partition of runs 05 and 2,017 at
+the top of runs 08. The GDS and the SPEF contain them, so a timer that
+reads a netlist with its SPEF warns about the diode pins and leaves their
+load out.
+
+Slots and the abstract
+----------------------
+
+The four partitions are stacked in R0 from ``u_port3`` on the south edge up
+to ``u_port0``, which is northmost. Their origins stand at x = 40.32 um and
+a pitch of 647.64 um (a partition of 627.48 um and a channel of 20.16 um),
+in the die of 2,770.56 x 2,892.12 um of runs 08. Because every slot has the
+same orientation, one abstract serves all four, and each pin of the
+abstract stands at the same height in every slot, offset by the pitch. Each
+die pin of a port on the west and east edges is placed level with its
+partition pin and on the same layer, so you find the die pin of any
+partition pin by adding the slot's offset (table Slot offsets under Pin
+orders) to the pin's height in the abstract. For example, ``mac_credit`` is
+at 430.08 um in the partition, so ``mac0_credit`` is at 2,384.34 um and
+``mac3_credit`` at 441.42 um on the die.
+
+The partition has signal pins only on its west edge (the MAC side, 74 pins)
+and its east edge (402 pins), two tracks apart (0.84 um) and on Metal3 and
+Metal5 in turn. On the east edge the 100 buffer-write pins ``bw_*`` come
+first from the south, followed by the clock and reset and the pins that the
+top's spine serves. Of the east pins only ``bw_*`` become die pins. A strip
+30.24 um wide west of the partitions holds the top's port buffers, and the
+buffer-write ports cross the 300 um spine to the die's east edge.
+
+On the die, the west edge therefore holds the 74 MAC pins of each port in
+the order of the partition's west edge, port 3 southmost, and the east edge
+holds the 100 buffer-write pins of each port in the order of the
+partition's ``bw_*`` pins. The north and south edges carry the top's own
+ports at 0.96 um on Metal2 and Metal4 in turn.
+
+Clocks
+------
+
+``core_clk`` enters each partition on its east edge and ``rx_clk`` on its
+west edge, each on Metal3. The partition builds both trees from its pins,
+and its Liberty views publish the insertion from each pin to its registers
+as ``min_clock_tree_path`` (the earliest register) and
+``max_clock_tree_path`` (the latest). In the views of the rebuilt partition
+of runs 05, for a rising edge at zero transition on the pin, they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Earliest (ns)
+     - Published insertion, latest (ns)
+   * - ``core_clk``
+     - slow
+     - 1.017
+     - 1.471
+   * - ``core_clk``
+     - typical
+     - 0.666
+     - 0.954
+   * - ``core_clk``
+     - fast
+     - 0.469
+     - 0.661
+   * - ``rx_clk``
+     - slow
+     - 0.392
+     - 1.092
+   * - ``rx_clk``
+     - typical
+     - 0.260
+     - 0.709
+   * - ``rx_clk``
+     - fast
+     - 0.186
+     - 0.490
+
+Both grow with the transition at the pin, and the views hold the whole
+table. The top drives the four ``core_clk`` pins from a trunk in the spine
+and balances its own registers to the published ``core_clk`` insertion, so
+that registers on the two sides of a partition port stay within 300 ps. In
+the flat timing of runs 08 the mean ``core_clk`` arrival was 2.106 to 2.188
+ns at the partitions' registers and 2.230 ns at the top's, at the slow
+corner. ``rxP_clk`` enters the die on the west edge beside its partition
+and passes only a port buffer on its way to ``rx_clk``, because the top has
+no receive-clock registers. The receive input registers sit on a short
+branch of the tree beside the west pins, which is why the earliest
+``rx_clk`` figure is well below the latest.
+
+Power
+-----
+
+The partition's supply pins are its TopMetal1 stripes, 32 for each of
+``VDD`` and ``VSS``, 2.2 um wide at a pitch of 75.6 um and running north to
+south over the whole partition. Below them the partition has Metal1 rails
+and Metal5 stripes that cross the memories' Metal4 straps, and the
+memories' ``VDDARRAY!`` is joined to ``VDD``.
+
+The top has its own Metal1 rails and TopMetal1 stripes outside the
+partitions, and TopMetal2 stripes, 6.0 um wide at a pitch of 50.4 um for
+each net, that run west to east over the whole die. These TopMetal2 stripes
+are the top's supply pins, which you feed. Where they cross a partition's
+TopMetal1 stripes of the same net, the top's grid joins them with vias, so
+each partition is supplied from the top's TopMetal2 only.
+
+The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
+the partition and 1.0% at the top, because the two drops add. Each level's
+figure comes from its sign-off run (``make signoff``). The partition's
+first layout (runs 04) measured 0.13%, and the top has not been measured
+yet.
+
+Budgets and flat timing
+-----------------------
+
+The budget of every partition port, with the top's share of each, is in the
+partition port budgets document, section Budgets. ``make flat`` times both
+levels flat on their extracted parasitics at the slow and fast corners and
+writes ``build/flat/slow.txt`` and ``build/flat/fast.txt``, with one line
+for each port group in each of the four slots against its budget. In runs
+08 every port group met its budget in all four slots at both corners. The
+hold miss of that run (-0.025 ns at the fast corner) is on the read-return
+entry at the south edge, outside the partitions.
+
+.. include:: pin_order.rst
