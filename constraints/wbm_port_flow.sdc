@@ -75,12 +75,15 @@ if {$::sdc_mode eq "shift"} {
 set core_outside [at_mean_arrival core_clk]
 set rx_outside [at_mean_arrival rx_clk]
 
-# MAC receive, on rx_clk
-# The minimum is minus the expected mean insertion of the rx_clk tree, so that
-# hold repair here covers data that changes as the edge reaches the rx_clk pin
-# and the abstract's hold arcs stay near zero.
-set_input_delay {*}$rx_outside -max $mac_in [get_ports mac_rx_*]
-set_input_delay {*}$rx_outside -min -0.6 [get_ports mac_rx_*]
+# MAC receive, on rx_clk, from the edge at the rx_clk pin
+# The top has no rx_clk registers, so the data reaches this edge together with
+# the clock, not against a register's mean arrival. The tree's mean insertion
+# is 0.5 ns fast and 1.2 ns slow, and no fixed figure from the mean fits both.
+# The minimum lets the data change 0.2 ns before the edge reaches the pin, so
+# that hold repair here covers the top's port buffers at every corner.
+set rx_pin [list -clock rx_clk]
+set_input_delay {*}$rx_pin -max $mac_in [get_ports mac_rx_*]
+set_input_delay {*}$rx_pin -min -0.2 [get_ports mac_rx_*]
 
 # Receive credit, on rx_clk
 set_output_delay {*}$rx_outside -max $credit_out [get_ports mac_credit]
@@ -114,8 +117,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports rsp_ready]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -max $core_scan $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_input_delay {*}$rx_outside -max $rx_scan [get_ports {scan_in[4]}]
-set_input_delay {*}$rx_outside -min 0.0 [get_ports {scan_in[4]}]
+set_input_delay {*}$rx_pin -max $rx_scan [get_ports {scan_in[4]}]
+set_input_delay {*}$rx_pin -min -0.2 [get_ports {scan_in[4]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -max $core_scan $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out

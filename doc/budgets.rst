@@ -68,11 +68,11 @@ input, and from the clock edge to the pin for an output.
      - Inside
    * - ``mac_rx_valid``, ``mac_rx_sof``, ``mac_rx_eof``, ``mac_rx_err``,
        ``mac_rx_data`` (in)
-     - ``rx_clk``
+     - ``rx_clk`` pin
      - 4.2
      - 0.4
      - 4.6
-     - -0.6
+     - -0.2
      - 4.51
    * - ``mac_credit`` (out)
      - ``rx_clk``
@@ -139,7 +139,14 @@ input, and from the clock edge to the pin for an output.
      - 45% of the period, 14.0 in shift
      - 0.0
      - 55% of the period
-   * - ``scan_in[4]``, ``scan_out[4]``
+   * - ``scan_in[4]`` (in)
+     - ``rx_clk`` pin
+     - 20% of the period in shift
+     - 4.0 in shift
+     - 45% of the period, 14.0 in shift
+     - -0.2
+     - 55% of the period
+   * - ``scan_out[4]`` (out)
      - ``rx_clk``
      - 20% of the period in shift
      - 4.0 in shift
@@ -192,13 +199,20 @@ The top has no ``rx_clk`` registers, so a hold requirement that the
 partition's abstract publishes at ``mac_rx_*`` would have to be met with
 delay cells on the top's 36 inputs of each port. The partition therefore
 absorbs its own hold. Its input registers sit on a short branch of the
-``rx_clk`` tree at the west edge, and its minimum input delay is -0.6 ns,
-which is minus the expected mean insertion of its ``rx_clk`` tree. Hold
-repair in the partition then holds every input register against data that
-changes as the clock edge reaches the ``rx_clk`` pin, and the abstract's
-hold arcs at ``mac_rx_*`` stay at or below zero. If the routed tree's mean
-insertion exceeds 0.6 ns at a corner, the hold arcs grow by the
-difference, and flat timing shows it.
+``rx_clk`` tree at the west edge.
+
+The receive inputs (``mac_rx_*`` and ``scan_in[4]``) count from the clock
+edge at the partition's ``rx_clk`` pin, not from the mean arrival at its
+registers, because the top sends them beside the clock and not from a
+register. The first budgets counted from the mean with a minimum of -0.6
+ns, which assumed a mean insertion of at most 0.6 ns. The routed tree
+measured 0.53 ns at the fast corner and 1.22 ns at the slow corner, and
+flat timing found the data 1.04 ns ahead of the mean at the slow corner
+(runs 09). No single figure from the mean fits both corners, while from
+the pin the data arrives within 0.05 ns of the edge at both. The minimum
+of -0.2 ns covers the top's port buffers, and hold repair in the
+partition then holds every input register against data that changes
+just before the edge reaches the pin.
 
 Resets and crossings
 --------------------

@@ -36,9 +36,9 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Receive input registers sit on a short branch of the rx_clk tree beside
-# their pins, about 0.85 ns ahead of the mean, so that the partition takes
-# the hold of its MAC inputs itself and its abstract's hold arcs stay near
-# zero. Their budget counts from their own clock pins.
+# their pins, about 0.6 ns ahead of the mean at the slow corner, so that the
+# partition takes the hold of its MAC inputs itself and its abstract's hold
+# arcs stay near zero. Their inputs are budgeted from the rx_clk pin below.
 [[timing.offset]]
 name = ["u_landing.u_rx_side.sample_valid*", "u_landing.u_rx_side.sample_sof*", "u_landing.u_rx_side.sample_eof*", "u_landing.u_rx_side.sample_err*", "u_landing.u_rx_side.sample_data*"]
 reason = "the receive input registers hang on a short branch of the rx_clk tree beside the pins, so that the partition absorbs the hold of its MAC inputs"
@@ -51,10 +51,21 @@ stage = "layout"
 reason = "scan flops are swapped and chains stitched on the placed database"
 
 # Port budgets of the partition, from the partition port budget table
+# The receive-clock inputs count from the edge at the rx_clk pin, because the
+# top has no rx_clk registers and sends them beside the clock.
+[[timing.port]]
+name = ["mac_rx_*", "scan_in[4]"]
+against = "pin"
+
 [[timing.port]]
 name = ["mac_rx_*"]
 modes = ["func"]
-input_ns = [-0.6, 4.6]
+input_ns = [-0.2, 4.6]
+
+[[timing.port]]
+name = ["scan_in[4]"]
+modes = ["func"]
+input_pct = [-2.0, 45.0]
 
 [[timing.port]]
 name = ["mac_credit"]
@@ -97,7 +108,12 @@ output_pct = [0.0, 45.0]
 [[timing.port]]
 name = ["mac_rx_*"]
 modes = ["shift"]
-input_ns = [-0.6, 12.0]
+input_ns = [-0.2, 12.0]
+
+[[timing.port]]
+name = ["scan_in[4]"]
+modes = ["shift"]
+input_ns = [-0.2, 14.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
