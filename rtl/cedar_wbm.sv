@@ -447,21 +447,22 @@ module cedar_wbm
     .scan_out(port_scan_out[3])
   );
 
-  // Core chains run through the partitions in port order. Each receive
-  // chain has its own ports, and the ring chain is stitched on the layout.
+  // Core chains run through the partitions from the south, where the test
+  // pins are, to port 0 in the north. Each receive chain has its own ports,
+  // and the ring chain is stitched on the layout.
   for (genvar p = 0; p < PORTS; p++) begin : gen_scan
     for (genvar k = 0; k < PORT_CORE_CHAINS; k++) begin : gen_core_chain
-      if (p == 0) begin : gen_first
+      if (p == PORTS-1) begin : gen_first
         assign port_scan_in[p][k] = scan_in[k];
       end else begin : gen_next
-        assign port_scan_in[p][k] = port_scan_out[p-1][k];
+        assign port_scan_in[p][k] = port_scan_out[p+1][k];
       end
     end
     assign port_scan_in[p][PORT_CORE_CHAINS] = scan_in[PORT_CORE_CHAINS + p];
     assign scan_out[PORT_CORE_CHAINS + p] = port_scan_out[p][PORT_CORE_CHAINS];
   end
 
-  assign scan_out[PORT_CORE_CHAINS-1:0] = port_scan_out[PORTS-1][PORT_CORE_CHAINS-1:0];
+  assign scan_out[PORT_CORE_CHAINS-1:0] = port_scan_out[0][PORT_CORE_CHAINS-1:0];
   assign scan_out[TOP_CHAINS-1] = 1'b0;
 
   // dispatch commands

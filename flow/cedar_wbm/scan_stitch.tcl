@@ -171,10 +171,12 @@ proc cedar_link { block insts net } {
 set band [expr {60.0 * [$block getDbUnitsPerMicron]}]
 set linked 0
 
-# Split the core flops into four segments, one behind each core chain
-# Chain k then runs scan_in[k], chain k of u_port0 to u_port3, and segment k
-# to scan_out[k]. The segments sit behind the last partition so that every
-# partition input keeps the net that the RTL gives it.
+# Deal the core flops into four segments, one behind each core chain
+# Chain k then runs scan_in[k] on the south edge, chain k of u_port3 up to
+# u_port0, and segment k back to scan_out[k] on the south edge. The segments
+# sit behind the last partition so that every partition input keeps the net
+# that the RTL gives it. Flops are dealt in turn from a north-to-south order,
+# so that each segment runs from u_port0 down to the test pins.
 proc cedar_port_ahead { net } {
   for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -197,32 +199,36 @@ proc cedar_port_ahead { net } {
   return ""
 }
 
-set last_port NULL
+set exit_port NULL
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "wbm_port" && [regexp {u_port3$} [$inst getName]]} {
-    set last_port $inst
+  if {[[$inst getMaster] getName] eq "wbm_port" && [regexp {u_port0$} [$inst getName]]} {
+    set exit_port $inst
   }
 }
-if {$last_port eq "NULL"} {
-  utl::error FLW 842 "Partition u_port3 was not found."
+if {$exit_port eq "NULL"} {
+  utl::error FLW 842 "Partition u_port0 was not found."
 }
-set core_flops [cedar_band_order [dict get $domains core_clk] $band]
-set size [expr {([llength $core_flops] + 3) / 4}]
+set core_flops [lreverse [cedar_band_order [dict get $domains core_clk] $band]]
+set segments {{} {} {} {}}
+set index 0
+foreach flop $core_flops {
+  lset segments [expr {$index % 4}] end+1 $flop
+  incr index
+}
 for {set chain 0} {$chain < 4} {incr chain} {
-  set segment [lrange $core_flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-  set insts [cedar_with_second_stages $segment $second_stage]
-  set exit [$last_port findITerm "scan_out\[$chain\]"]
+  set insts [cedar_with_second_stages [lindex $segments $chain] $second_stage]
+  set exit [$exit_port findITerm "scan_out\[$chain\]"]
   set exit_net [$exit getNet]
   if {$exit_net eq "NULL"} {
-    utl::error FLW 843 "u_port3/scan_out\[$chain\] is not connected."
+    utl::error FLW 843 "u_port0/scan_out\[$chain\] is not connected."
   }
   if {[cedar_port_ahead $exit_net] ne "scan_out\[$chain\]"} {
-    utl::error FLW 844 "u_port3/scan_out\[$chain\] does not drive the port scan_out\[$chain\]."
+    utl::error FLW 844 "u_port0/scan_out\[$chain\] does not drive the port scan_out\[$chain\]."
   }
 
   # Feed the segment from the partition pin, then hand its old loads to the last flop
   $exit disconnect
-  set start [odb::dbNet_create $block "scan_u_port3_out_$chain"]
+  set start [odb::dbNet_create $block "scan_u_port0_out_$chain"]
   $exit connect $start
   set last [cedar_link $block $insts $start]
   foreach iterm [$exit_net getITerms] {
@@ -235,7 +241,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
   odb::dbNet_destroy $exit_net
   incr linked [llength $insts]
-  utl::info FLW 845 "Chain $chain on core_clk: [llength $insts] top flops behind u_port3, the last [[lindex $insts end] getName]."
+  utl::info FLW 845 "Chain $chain on core_clk: [llength $insts] top flops behind u_port0, the last [[lindex $insts end] getName]."
 }
 
 # Stitch the ring chain from scan_in[8] to scan_out[8]
