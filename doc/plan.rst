@@ -709,8 +709,9 @@ RTL at both levels.
    * - 0 to 3
      - ``core_clk``
      - ``scan_in[3:0]`` to ``scan_out[3:0]``
-     - chain through the top's core flops and the same chain of
-       ``u_port0`` to ``u_port3`` in turn
+     - the same chain of ``u_port3`` up to ``u_port0`` in turn, then a
+       quarter of the top's core flops back to the test pins on the south
+       edge
    * - 4
      - ``rx_clk``
      - ``scan_in[4]`` to ``scan_out[4]``
