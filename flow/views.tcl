@@ -26,6 +26,17 @@ set cell $::env(VIEW_CELL)
 write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(VIEW_DIR)/${cell}_$corner.lib
 puts "views: wrote $::env(VIEW_DIR)/${cell}_$corner.lib"
 
+# Write the mean insertion of each clock from its pin
+# The timing view publishes only the earliest and latest register, and the
+# level above balances its own registers to the mean.
+set insertion_file [open $::env(VIEW_DIR)/${cell}_${corner}_insertion.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $insertion_file [format "%s %.4f" $name [mean_clock_arrival $name]]
+}
+close $insertion_file
+puts "views: wrote $::env(VIEW_DIR)/${cell}_${corner}_insertion.txt"
+
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$cell.lef

@@ -81,6 +81,65 @@ foreach corner {slow fast} {
   }
 }
 
+# Delay each partition's core_clk pin toward the top's registers
+# The tree builder balances the top's registers to the latest partition
+# register that the timing view publishes, which leaves them later than the
+# partitions' mean. A buffer in front of a partition's pin moves its registers
+# later, and buffers are added one at a time while that brings the two means
+# closer at the slow corner.
+proc cedar_mean_insertion { file clock } {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[lindex $line 0] eq $clock} {
+      return [lindex $line 1]
+    }
+  }
+  utl::error FLW 876 "No $clock insertion in $file."
+}
+proc cedar_partition_offset { port inside } {
+  set partition [expr {[cedar_clock_arrival u_port$port/core_clk slow] + $inside}]
+  return [expr {[mean_clock_arrival core_clk slow] - $partition}]
+}
+set inside [cedar_mean_insertion $::env(WBM_PORT_ABSTRACT)/wbm_port_slow_insertion.txt core_clk]
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach port {0 1 2 3} {
+  set partition [$block findInst u_port$port]
+  set pin [$partition findITerm core_clk]
+  set offset [cedar_partition_offset $port $inside]
+  set added 0
+  while {$added < 4} {
+    set net [$pin getNet]
+    set box [$pin getBBox]
+    set buffer [odb::dbInst_create $block $delay_master u_port${port}_clock_delay_$added]
+    set delayed [odb::dbNet_create $block u_port${port}_core_clk_delayed_$added]
+    $delayed setSigType CLOCK
+    $pin disconnect
+    $pin connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delayed
+    $buffer setLocation [expr {[$box xMax] + 2 * [$delay_master getWidth]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set next [cedar_partition_offset $port $inside]
+    if {abs($next) >= abs($offset)} {
+      $pin disconnect
+      $pin connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    set offset $next
+    incr added
+  }
+  utl::info FLW 877 [format "u_port%d core_clk: %d buffers ahead of the pin, top registers %+.3f ns after the partition's mean at slow." \
+    $port $added $offset]
+}
+global_connect
+detailed_placement
+
 # Repair slew, setup and hold, then legalize
 repair_design_helper
 repair_timing_helper
