@@ -4,6 +4,9 @@ FLAT_DIR := $(BUILD)/flat
 FLAT_MODE ?= func
 FLAT_CORNERS := slow fast
 FLAT_TIGHTEN ?= 0.0
+FLAT_OFFSET_LIMIT ?=
+FLAT_PORT_SDC ?= $(ROOT)/constraints/wbm_port_flow.sdc
+FLAT_PORT_TOML ?= $(ROOT)/signoff/wbm_port.toml
 FLAT_THREADS := 4
 
 # Timer: the place-and-route tool, or the open timer (sta) given on the command line
@@ -47,11 +50,11 @@ endef
 # Run one corner in a session of its own
 define flat_corner
 	mkdir -p $(FLAT_DIR)
-	FLAT_CORNER=$(1) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_DIR) FLAT_TIGHTEN=$(FLAT_TIGHTEN) \
+	FLAT_CORNER=$(1) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_DIR) FLAT_TIGHTEN=$(FLAT_TIGHTEN) FLAT_OFFSET_LIMIT=$(FLAT_OFFSET_LIMIT) \
 	  FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_ESTIMATE="$(notdir $(flat_top_estimate))" \
 	  FLAT_PORT_NETLIST=$(flat_port_netlist) FLAT_PORT_SPEF=$(call flat_port_spef,$(1)) \
 	  FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
-	  FLAT_TOP_SDC=$(ROOT)/constraints/cedar_wbm.sdc FLAT_PORT_SDC=$(ROOT)/constraints/wbm_port_flow.sdc \
+	  FLAT_TOP_SDC=$(ROOT)/constraints/cedar_wbm.sdc FLAT_PORT_SDC=$(FLAT_PORT_SDC) FLAT_PORT_TOML=$(FLAT_PORT_TOML) \
 	  $(FLAT_STA_EXE) -exit -no_init -threads $(FLAT_THREADS) $(ROOT)/scripts/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_DIR)/$(1).log | grep --line-buffered '^flat $(1): .*s)$$' || true
 endef
@@ -86,10 +89,11 @@ flat:
 	$(flat_count)
 
 # Budgets tightened by 3 ns must fail
+FLAT_BAD_DIR = $(FLAT_DIR)_bad
 flat-bad:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat FLAT_TIGHTEN=3.0 \
-	  FLAT_DIR=$(BUILD)/flat_bad FLAT_CORNERS=slow > $(BUILD)/flat_bad.log 2>&1; \
-	  status=$$?; tail -3 $(BUILD)/flat_bad.log; \
+	  FLAT_DIR=$(FLAT_BAD_DIR) FLAT_CORNERS=slow > $(FLAT_BAD_DIR).log 2>&1; \
+	  status=$$?; tail -3 $(FLAT_BAD_DIR).log; \
 	  if [ $$status -eq 0 ]; then echo "flat: the tightened budgets passed"; exit 1; fi
-	@grep -E "(arrival|needs) max .* FAIL" $(BUILD)/flat_bad/slow.txt | head -5
+	@grep -E "(arrival|needs) max .* FAIL" $(FLAT_BAD_DIR)/slow.txt | head -5
 	@echo "flat: the tightened budgets failed, as they must"
