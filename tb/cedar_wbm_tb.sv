@@ -17,8 +17,8 @@ module cedar_wbm_tb;
   // clocks and resets
   logic core_clk = 0;
   logic ring_clk = 0;
-  logic core_rst_n = 0;
-  logic ring_rst_n = 0;
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
   logic rx_clk[PORTS];
   logic rx_rst_n[PORTS];
 
@@ -226,7 +226,7 @@ module cedar_wbm_tb;
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       rx_clk[p] = 0;
-      rx_rst_n[p] = 0;
+      rx_rst_n[p] = 1;
       xrdy_ready[p] = 0;
       bw_ready[p] = 0;
     end

@@ -84,9 +84,9 @@ module wbm_mac_driver
 
   always @(posedge clk) begin
 
-    // hold everything while the receive side is in reset
-    if (rst_n !== 1'b1) begin
-      if (credit === 1'b1)
+    // hold everything while the receive side is in reset, or before the first reset
+    if (rst_n !== 1'b1 || !model.reset_applied) begin
+      if (credit === 1'b1 && model.reset_applied)
         model.fail($sformatf("port %0d credit while rx%0d_rst_n is asserted", PORT, PORT));
       if (current != null)
         model.note($sformatf("port %0d %s cut by the receive reset", PORT, current.describe()));

@@ -77,7 +77,7 @@
 
     model.cycle++;
     model.mark_eof_edges();
-    in_reset = core_rst_n !== 1'b1;
+    in_reset = core_rst_n !== 1'b1 || !model.reset_applied;
 
     // outputs held low in reset, after the reset has acted
     if (in_reset && core_rst_seen) begin
@@ -91,7 +91,7 @@
       if (rr_out_ctl !== 16'h0)
         model.fail($sformatf("core reset: rr_out_ctl %04h", rr_out_ctl));
     end
-    core_rst_seen = in_reset;
+    core_rst_seen = core_rst_n !== 1'b1;
     core_up_edges = in_reset ? 0 : core_up_edges + 1;
 
     // read-return bus: two stages, unchanged
@@ -269,7 +269,7 @@
   end
 
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) begin
+    if (ring_rst_n !== 1'b1 || !model.reset_applied) begin
       if (ring_out_valid !== 1'b0 && ring_rst_seen)
         model.fail($sformatf("ring_out_valid %b during ring reset", ring_out_valid));
       ring_second_word = 0;

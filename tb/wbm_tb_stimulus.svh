@@ -323,10 +323,18 @@
   // resets
 
   task automatic power_on_reset();
+
+    // Hold every reset released until each synchronizer has loaded 1, and only then assert them.
+    // From a random two-state start a synchronizer can begin at 0, so its output never falls and
+    // the simulator skips the reset of every flop whose clock is gated off.
+    repeat (3)
+      @(posedge ring_clk);
+    #1;
     core_rst_n = 0;
     ring_rst_n = 0;
     for (int p = 0; p < PORTS; p++)
       rx_rst_n[p] = 0;
+    model.reset_applied = 1;
     model.core_reset_asserted();
     wait_cycles(20);
     for (int p = 0; p < PORTS; p++)
