@@ -109,3 +109,13 @@ not reached or the figure was not measured in that run.
      - -
      - -
      - -
+   * - Flat timing closed on the rebuilt levels (09)
+     - both
+     - c812f29
+     - GDS, ECO, flat timing
+     - +0.676
+     - 0
+     - +0.064
+     - -
+     - 0 (router)
+     - -
