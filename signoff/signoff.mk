@@ -2,6 +2,9 @@
 
 SIGNOFF_EXE ?= signoff
 SIGNOFF_CORES ?= 8
+
+# Give SIGNOFF_FLAGS=--record to write a passing run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff signoff-build signoff-wbm_port signoff-cedar_wbm signoff-scripts
@@ -19,7 +22,7 @@ define signoff_level
 signoff-$(1):
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff-$(1): log in $(SIGNOFF_LOGS)/$(1).log"
-	@set -o pipefail; $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_CORES) 2>&1 \
+	@set -o pipefail; $(SIGNOFF_EXE) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(SIGNOFF_LOGS)/$(1).log | grep --line-buffered -E '^(SIGNOFF|FAIL|ERROR)' ; \
 	  status=$$$$?; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$(1).log && exit 0; \
 	  echo "signoff-$(1): no SIGNOFF PASS (exit $$$$status)"; exit 1
