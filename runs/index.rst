@@ -119,3 +119,13 @@ not reached or the figure was not measured in that run.
      - -
      - 0 (router)
      - -
+   * - Partition whole sign-off, current layout (10)
+     - ``wbm_port``
+     - 359c85c
+     - GDS, whole sign-off
+     - +0.487
+     - 0
+     - +0.066
+     - -
+     - 0
+     - 463,456 um2 of cells
