@@ -20,10 +20,11 @@ FLAT_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 FLAT_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-# Partition: sign-off's extraction, else the flow's final database
+# Partition: sign-off's extraction while its folder keeps the SPEF, else the
+# flow's final database
 FLAT_PORT_SIGNOFF ?= $(BUILD)/signoff/wbm_port
 FLAT_PORT_FINAL ?= $(BUILD)/flow/wbm_port/final
-flat_port_signed = $(wildcard $(FLAT_PORT_SIGNOFF)/layout/final.v)
+flat_port_signed = $(if $(wildcard $(FLAT_PORT_SIGNOFF)/parasitics/$(FLAT_SPEF_slow).spef),$(wildcard $(FLAT_PORT_SIGNOFF)/layout/final.v))
 flat_port_netlist = $(if $(flat_port_signed),$(FLAT_PORT_SIGNOFF)/layout/final.v,$(FLAT_PORT_FINAL)/6_final.v)
 flat_port_spef = $(if $(flat_port_signed),$(FLAT_PORT_SIGNOFF)/parasitics/$(FLAT_SPEF_$(1)).spef,$(FLAT_PORT_FINAL)/6_final.spef)
 
@@ -34,7 +35,7 @@ FLAT_TOP_FINAL ?= $(BUILD)/flow/cedar_wbm/final
 FLAT_TOP_RESULTS ?= $(BUILD)/flow/cedar_wbm/results/ihp-sg13g2/cedar_wbm/base
 FLAT_TOP_DB ?= $(lastword $(wildcard $(addprefix $(FLAT_TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
 FLAT_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-flat_top_signed = $(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v)
+flat_top_signed = $(if $(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_slow).spef),$(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v))
 flat_top_final = $(wildcard $(FLAT_TOP_FINAL)/6_final.v)
 flat_top_estimate = $(if $(flat_top_signed)$(flat_top_final),,$(FLAT_TOP_DB))
 flat_top_netlist = $(or $(flat_top_signed),$(flat_top_final),$(FLAT_DIR)/estimate/cedar_wbm.v)
