@@ -20,8 +20,8 @@ FLAT_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 FLAT_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-# Partition: sign-off's extraction while its folder keeps the SPEF, else the
-# flow's final database
+# Partition: sign-off's extraction where its folder holds both the netlist and
+# the SPEF, else the flow's final database
 FLAT_PORT_SIGNOFF ?= $(BUILD)/signoff/wbm_port
 FLAT_PORT_FINAL ?= $(BUILD)/flow/wbm_port/final
 flat_port_signed = $(if $(wildcard $(FLAT_PORT_SIGNOFF)/parasitics/$(FLAT_SPEF_slow).spef),$(wildcard $(FLAT_PORT_SIGNOFF)/layout/final.v))
