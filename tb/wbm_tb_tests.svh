@@ -1108,6 +1108,29 @@
       finish_phase($sformatf("rx%0d reset", p));
     end
 
+    // Reset the receive side in the middle of a landing that bw_ready does not hold back, so that
+    // the flush beat follows a beat that was accepted in the cycle before.
+    for (int p = 0; p < PORTS; p++) begin
+      $display("%t: receive reset of port %0d during a landing", $realtime, p);
+      x = new_write(p, 8192, 2);
+      wait_burst(x, "rx reset in a landing");
+      send(x, 0, 2048);
+      wait_presented(p, "rx reset in a landing");
+      wait_cycles(rand_range(20, 200));
+      #(real'(rand_range(100, 900)) / 100.0);
+      rx_rst_n[p] = 0;
+      model.rx_reset_asserted(p);
+      model.rx_closed_window[p] = 1;
+      repeat (20)
+        rx_edge(p);
+      release_rx_reset(p);
+      wait_cycles(100);
+      model.rx_closed_window[p] = 0;
+      abort(x);
+      wait_ended(x, "rx reset in a landing");
+      finish_phase($sformatf("rx%0d reset in a landing", p));
+    end
+
     // Reset the ring during a write, at once and two ring cycles after its data word. The first
     // read after the reset has its header sampled on the first ring_clk edge, then the second.
     $display("%t: ring reset during a register access", $realtime);
