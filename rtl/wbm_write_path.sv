@@ -299,7 +299,8 @@ module wbm_write_path
   end
 
   // Load zero byte enables while idle, so that they are known from reset
-  // on, although the aligner's inputs are not reset.
+  // on, although the aligner's inputs are not reset. The address changes only
+  // with a beat, so that a flush beat carries the address of the beat before.
   always_ff @(posedge core_clk) begin
     if (out_load) begin
       if (terminate_load) begin
@@ -310,7 +311,9 @@ module wbm_write_path
         out_be <= skid_be;
         out_data <= skid_data;
       end else begin
-        out_addr <= aligned_addr;
+        if (upstream_move) begin
+          out_addr <= aligned_addr;
+        end
         out_be <= upstream_move ? aligned_be : 8'd0;
         out_data <= aligned_data;
       end
