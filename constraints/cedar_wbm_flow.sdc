@@ -69,6 +69,15 @@ if {$::sdc_mode eq "shift"} {
 }
 set core_outside [at_mean_arrival core_clk]
 
+# Transfer-ready inputs, which go straight into a partition
+# The partitions' registers stand up to 0.08 ns after the top's mean at the
+# fast corner, because the buffers ahead of their clock pins are sized at the
+# slow corner, and the short west path left these inputs 0.023 ns early for
+# the partition's budget. The flow times them 0.1 ns earlier, so that its
+# hold repair keeps them inside it. The buffer-write ready inputs cross the
+# spine and keep their minimum, since delay there would cost their maximum.
+set into_partition_min [expr {$::sdc_mode eq "flow" ? -0.1 : 0.0}]
+
 # West: MAC receive and credit on each receive clock, transfer-ready on core_clk
 foreach port {0 1 2 3} {
     set rx_outside [at_mean_arrival rx${port}_clk]
@@ -80,7 +89,7 @@ foreach port {0 1 2 3} {
     set_output_delay {*}$core_outside -max $west_out $xrdy_out
     set_output_delay {*}$core_outside -min 0.0 $xrdy_out
     set_input_delay {*}$core_outside -max $west_in [get_ports mac${port}_xrdy_ready]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports mac${port}_xrdy_ready]
+    set_input_delay {*}$core_outside -min $into_partition_min [get_ports mac${port}_xrdy_ready]
 }
 
 # East: buffer write
