@@ -73,10 +73,11 @@ set core_outside [at_mean_arrival core_clk]
 # The partitions' registers stand up to 0.08 ns after the top's mean at the
 # fast corner, because the buffers ahead of their clock pins are sized at the
 # slow corner, and the short west path left these inputs 0.023 ns early for
-# the partition's budget. The flow times them 0.1 ns earlier, so that its
-# hold repair keeps them inside it. The buffer-write ready inputs cross the
-# spine and keep their minimum, since delay there would cost their maximum.
-set into_partition_min [expr {$::sdc_mode eq "flow" ? -0.1 : 0.0}]
+# the partition's budget. The flow times them 0.05 ns earlier, so that its
+# hold repair keeps them inside it; 0.1 ns cost their maximum at the slow
+# corner. The buffer-write ready inputs cross the spine and keep their
+# minimum, since delay there would cost their maximum.
+set into_partition_min [expr {$::sdc_mode eq "flow" ? -0.05 : 0.0}]
 
 # West: MAC receive and credit on each receive clock, transfer-ready on core_clk
 foreach port {0 1 2 3} {

@@ -3,6 +3,9 @@
 # The place-and-route tool comes from the tool include as PNR_EXE. The open
 # layout viewer draws the pictures and runs the rule check on the DEF.
 VIEWER_EXE ?= openroad
+
+# Placement and repair give other results at another thread count, so every
+# layout is built with this one.
 LAYOUT_THREADS := 8
 
 # Port partition

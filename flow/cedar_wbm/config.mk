@@ -36,11 +36,11 @@ export CORNERS = slow fast
 
 # Floorplan
 # Across: 30.24 um west strip, partition 2,420.16 um, 300 um spine, and
-# margins of 10.08 um. Up: four partitions at a pitch of 647.64 um (627.48
+# margins of 10.08 um. Up: four partitions at a pitch of 632.52 um (612.36
 # plus a 20.16 um channel), a north strip of 300.30 um for the free list and
 # its logic, and margins of 11.34 and 10.08 um.
-export DIE_AREA = 0 0 2770.56 2892.12
-export CORE_AREA = 10.08 11.34 2760.48 2882.04
+export DIE_AREA = 0 0 2770.56 2831.64
+export CORE_AREA = 10.08 11.34 2760.48 2821.56
 export FOOTPRINT_TCL = $(CEDAR_WBM_DIR)/pins.tcl
 
 # The partition's tracks and flop swap serve the top unchanged. Shared tracks

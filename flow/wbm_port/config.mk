@@ -30,8 +30,8 @@ export CORNERS = slow fast
 # The core is 2,400 um wide for the memory strip, its channels and a column
 # beside FS1. Its height gives 52 % utilization of the core outside the
 # memories, from the synthesized cell area times the placed growth.
-export DIE_AREA = 0 0 2420.16 627.48
-export CORE_AREA = 10.08 11.34 2410.08 616.14
+export DIE_AREA = 0 0 2420.16 612.36
+export CORE_AREA = 10.08 11.34 2410.08 601.02
 
 # Tracks on the cells' grid, so pins and routes line up with cell pins.
 export MAKE_TRACKS = $(WBM_PORT_DIR)/tracks.tcl
