@@ -61,8 +61,8 @@ procedures (``at_mean_arrival``). Your timer must therefore see the
 sign-off command's installation when it reads them.
 
 The netlists leave out the antenna diodes (``sg13g2_antennanp``), which the
-flow treats as physical cells: 183 in the partition of runs 05 and 2,017 at
-the top of runs 08. The GDS and the SPEF contain them, so a timer that
+flow treats as physical cells: 183 in the partition of runs 10 and 2,013 at
+the top of runs 09. The GDS and the SPEF contain them, so a timer that
 reads a netlist with its SPEF warns about the diode pins and leaves their
 load out.
 
@@ -71,16 +71,16 @@ Slots and the abstract
 
 The four partitions are stacked in R0 from ``u_port3`` on the south edge up
 to ``u_port0``, which is northmost. Their origins stand at x = 40.32 um and
-a pitch of 647.64 um (a partition of 627.48 um and a channel of 20.16 um),
-in the die of 2,770.56 x 2,892.12 um of runs 08. Because every slot has the
+a pitch of 632.52 um (a partition of 612.36 um and a channel of 20.16 um),
+in the die of 2,770.56 x 2,831.64 um. Because every slot has the
 same orientation, one abstract serves all four, and each pin of the
 abstract stands at the same height in every slot, offset by the pitch. Each
 die pin of a port on the west and east edges is placed level with its
 partition pin and on the same layer, so you find the die pin of any
 partition pin by adding the slot's offset (table Slot offsets under Pin
 orders) to the pin's height in the abstract. For example, ``mac_credit`` is
-at 430.08 um in the partition, so ``mac0_credit`` is at 2,384.34 um and
-``mac3_credit`` at 441.42 um on the die.
+at 422.52 um in the partition, so ``mac0_credit`` is at 2,331.42 um and
+``mac3_credit`` at 433.86 um on the die.
 
 The partition has signal pins only on its west edge (the MAC side, 74 pins)
 and its east edge (402 pins), two tracks apart (0.84 um) and on Metal3 and
@@ -103,8 +103,10 @@ Clocks
 west edge, each on Metal3. The partition builds both trees from its pins,
 and its Liberty views publish the insertion from each pin to its registers
 as ``min_clock_tree_path`` (the earliest register) and
-``max_clock_tree_path`` (the latest). In the views of the rebuilt partition
-of runs 05, for a rising edge at zero transition on the pin, they are:
+``max_clock_tree_path`` (the latest). The views step also writes the mean
+insertion of each clock (``wbm_port_CORNER_insertion.txt``), to which the
+top balances its own registers. For the partition of runs 10, with a rising
+edge at zero transition on the pin:
 
 .. list-table::
    :header-rows: 1
@@ -112,43 +114,51 @@ of runs 05, for a rising edge at zero transition on the pin, they are:
    * - Pin
      - Corner
      - Earliest (ns)
-     - Published insertion, latest (ns)
+     - Mean (ns)
+     - Latest (ns)
    * - ``core_clk``
      - slow
-     - 1.017
-     - 1.471
+     - 1.011
+     - 1.408
+     - 1.458
    * - ``core_clk``
      - typical
-     - 0.666
-     - 0.954
-   * - ``core_clk``
-     - fast
-     - 0.469
      - 0.661
+     - 0.915
+     - 0.945
+   * - ``core_clk``
+     - fast
+     - 0.465
+     - 0.634
+     - 0.655
    * - ``rx_clk``
      - slow
-     - 0.392
-     - 1.092
+     - 0.382
+     - 1.067
+     - 1.148
    * - ``rx_clk``
      - typical
-     - 0.260
-     - 0.709
+     - 0.237
+     - 0.691
+     - 0.742
    * - ``rx_clk``
      - fast
-     - 0.186
-     - 0.490
+     - 0.160
+     - 0.475
+     - 0.507
 
 Both grow with the transition at the pin, and the views hold the whole
-table. The top drives the four ``core_clk`` pins from a trunk in the spine
-and balances its own registers to the published ``core_clk`` insertion, so
-that registers on the two sides of a partition port stay within 300 ps. In
-the flat timing of runs 08 the mean ``core_clk`` arrival was 2.106 to 2.188
-ns at the partitions' registers and 2.230 ns at the top's, at the slow
-corner. ``rxP_clk`` enters the die on the west edge beside its partition
-and passes only a port buffer on its way to ``rx_clk``, because the top has
-no receive-clock registers. The receive input registers sit on a short
-branch of the tree beside the west pins, which is why the earliest
-``rx_clk`` figure is well below the latest.
+table. The top drives the four ``core_clk`` pins from a trunk in the spine,
+and one buffer ahead of each pin brings the partition's registers to the
+mean arrival of the top's own registers. In the flat timing of runs 09 the
+partitions' mean ``core_clk`` arrival stood 0.067 ns or less from the top's
+at the slow corner. ``rxP_clk`` enters the die on the west edge beside its
+partition and passes only a port buffer on its way to ``rx_clk``, because
+the top has no receive-clock registers. For the same reason the receive
+inputs (``mac_rx_*`` and the receive scan input) are budgeted from the
+edge at the partition's ``rx_clk`` pin. The receive input registers sit on
+a short branch of the tree beside the west pins, which is why the earliest
+``rx_clk`` figure is well below the mean.
 
 Power
 -----
@@ -168,9 +178,8 @@ each partition is supplied from the top's TopMetal2 only.
 
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
-figure comes from its sign-off run (``make signoff``). The partition's
-first layout (runs 04) measured 0.13%, and the top has not been measured
-yet.
+figure comes from its sign-off run (``make signoff``). The partition
+measured 0.106% in runs 10, and the top TOPIRDOC.
 
 Budgets and flat timing
 -----------------------
@@ -180,8 +189,7 @@ partition port budgets document, section Budgets. ``make flat`` times both
 levels flat on their extracted parasitics at the slow and fast corners and
 writes ``build/flat/slow.txt`` and ``build/flat/fast.txt``, with one line
 for each port group in each of the four slots against its budget. In runs
-08 every port group met its budget in all four slots at both corners. The
-hold miss of that run (-0.025 ns at the fast corner) is on the read-return
-entry at the south edge, outside the partitions.
+09 every port group met its budget in all four slots at both corners, and
+all 496 rows passed.
 
 .. include:: pin_order.rst

@@ -797,6 +797,47 @@ and flat timing across both levels complete the checks beside sign-off.
 Freeze
 ------
 
-The RTL is not yet frozen. The partition outline and the die outline
-above are estimates until the first synthesis replaces them, and they are
-fixed at RTL freeze, when the outline joins the limits of both levels.
+The RTL is frozen at commit 9af4a44, after both levels went through
+layout, a whole sign-off run each and flat timing on this RTL. Its last
+change before freeze ordered the top's core scan chains from the south
+test pins. The outlines are fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Basis
+   * - ``wbm_port``
+     - 2,420.16 x 612.36
+     - 2,400.00 x 589.68
+     - 52.1% utilization as defined above, target 52% +- 2
+   * - ``cedar_wbm``
+     - 2,770.56 x 2,831.64
+     - 2,750.40 x 2,810.22
+     - four partitions at a pitch of 632.52 um with 20.16 um channels,
+       the 300 um spine and the free-list strip
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, which its commit and the run record name. One change has
+been made since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Reason
+     - Change
+   * - cc67f42
+     - The reset_rx run's receive reset in a landing that ``bw_ready``
+       does not hold back (commit 37e3d91) failed on every port: the flush
+       beat carried the next beat's address.
+     - The buffer-write address changes only with a beat.
+
+Synthesis of the changed RTL gave 17,181 cells against 18,877, and the
+placed cells fell to 413,064 um2, which put the partition of 627.48 um at
+49.9%. The partition returned to the 612.36 um outline of its first
+layout, at 52.1%, and the die to 2,831.64 um. The whole sign-off runs of
+runs 10 and 11 were made on the RTL and outlines before this change, and
+runs 12 records the levels rebuilt after it.
