@@ -61,8 +61,8 @@ procedures (``at_mean_arrival``). Your timer must therefore see the
 sign-off command's installation when it reads them.
 
 The netlists leave out the antenna diodes (``sg13g2_antennanp``), which the
-flow treats as physical cells: 183 in the partition of runs 10 and 2,013 at
-the top of runs 09. The GDS and the SPEF contain them, so a timer that
+flow treats as physical cells: 183 in the partition and 2,002 at the top
+of runs 12. The GDS and the SPEF contain them, so a timer that
 reads a netlist with its SPEF warns about the diode pins and leaves their
 load out.
 
@@ -105,7 +105,7 @@ and its Liberty views publish the insertion from each pin to its registers
 as ``min_clock_tree_path`` (the earliest register) and
 ``max_clock_tree_path`` (the latest). The views step also writes the mean
 insertion of each clock (``wbm_port_CORNER_insertion.txt``), to which the
-top balances its own registers. For the partition of runs 10, with a rising
+top balances its own registers. For the partition of runs 12, with a rising
 edge at zero transition on the pin:
 
 .. list-table::
@@ -118,41 +118,41 @@ edge at zero transition on the pin:
      - Latest (ns)
    * - ``core_clk``
      - slow
-     - 1.011
-     - 1.408
-     - 1.458
+     - 1.194
+     - 1.534
+     - 1.590
    * - ``core_clk``
      - typical
-     - 0.661
-     - 0.915
-     - 0.945
+     - 0.789
+     - 1.002
+     - 1.035
    * - ``core_clk``
      - fast
-     - 0.465
-     - 0.634
-     - 0.655
+     - 0.553
+     - 0.692
+     - 0.719
    * - ``rx_clk``
      - slow
-     - 0.382
-     - 1.067
-     - 1.148
+     - 0.433
+     - 1.128
+     - 1.223
    * - ``rx_clk``
      - typical
-     - 0.237
-     - 0.691
-     - 0.742
+     - 0.283
+     - 0.732
+     - 0.792
    * - ``rx_clk``
      - fast
-     - 0.160
-     - 0.475
-     - 0.507
+     - 0.199
+     - 0.506
+     - 0.544
 
 Both grow with the transition at the pin, and the views hold the whole
 table. The top drives the four ``core_clk`` pins from a trunk in the spine,
 and one buffer ahead of each pin brings the partition's registers to the
-mean arrival of the top's own registers. In the flat timing of runs 09 the
-partitions' mean ``core_clk`` arrival stood 0.067 ns or less from the top's
-at the slow corner. ``rxP_clk`` enters the die on the west edge beside its
+mean arrival of the top's own registers. In the flat timing of runs 12 the
+partitions' mean ``core_clk`` arrival stood 0.044 ns or less from the top's
+at either corner. ``rxP_clk`` enters the die on the west edge beside its
 partition and passes only a port buffer on its way to ``rx_clk``, because
 the top has no receive-clock registers. For the same reason the receive
 inputs (``mac_rx_*`` and the receive scan input) are budgeted from the
@@ -189,7 +189,7 @@ partition port budgets document, section Budgets. ``make flat`` times both
 levels flat on their extracted parasitics at the slow and fast corners and
 writes ``build/flat/slow.txt`` and ``build/flat/fast.txt``, with one line
 for each port group in each of the four slots against its budget. In runs
-09 every port group met its budget in all four slots at both corners, and
+12 every port group met its budget in all four slots at both corners, and
 all 496 rows passed.
 
 .. include:: pin_order.rst

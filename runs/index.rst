@@ -129,3 +129,13 @@ not reached or the figure was not measured in that run.
      - -
      - 0
      - 463,456 um2 of cells
+   * - Both levels rebuilt after the write-path fix (12)
+     - both
+     - 79b6a17
+     - GDS, ECO, flat timing
+     - +0.489
+     - 0
+     - +0.062
+     - -
+     - 0 (router)
+     - 413,064 um2 placed cells
