@@ -6,6 +6,10 @@ the worst at the slow corner with the 5% derates and 0.3 ns setup
 uncertainty, and hold is at the fast corner. A dash means the stage was
 not reached or the figure was not measured in that run.
 
+``runs/signoff.csv`` is written by the sign-off command when a run is given
+``--record``, and holds the main figures that the next runs are compared
+with. Its rows for the top come from runs 11.
+
 .. list-table::
    :header-rows: 1
 
@@ -139,3 +143,13 @@ not reached or the figure was not measured in that run.
      - -
      - 0 (router)
      - 413,064 um2 placed cells
+   * - Top whole sign-off (11)
+     - ``cedar_wbm``
+     - dc97588
+     - GDS, whole sign-off
+     - +0.875
+     - 0
+     - +0.110
+     - -
+     - 0
+     - 220,540 um2 of cells

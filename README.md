@@ -10,35 +10,39 @@ partition, `wbm_port`, hardened once and placed four times.
 
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 
-**The design is not signed off.** Both levels have been taken to GDS once,
-and the partition has had one whole sign-off run (SIGNOFF FAIL, with
-every layout and deck check clean); the top's first whole run had not
-finished when these figures were taken. What is open is listed under
-Status and in `signoff/pending`.
+**The design is not signed off.** Both levels have been taken to GDS and
+through a whole sign-off run (runs 10 and 11), and neither has a SIGNOFF
+PASS. Both were rebuilt after the one RTL fix made since freeze (runs
+12); those layouts pass flat timing against every partition port budget
+and the partition's timing checks, but have had no whole sign-off run.
+What is open is listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.360 ns (sign-off timing, routed); both levels flat +0.389 ns | runs 05, 5d930fa; runs 08, 93fbc51 |
-| Hold, fast corner | slack >= 0 | partition +0.060 ns; flat -0.025 ns on the read-return entry | runs 05; runs 08, 93fbc51 |
-| Landing of a 2048-byte frame | 280 cycles | 265 | testbench workload, b826955 |
-| Header to first buffer write | 12 cycles | 8 | testbench workload, b826955 |
-| Partition port budgets, four slots | every group | all met, after two budgets moved in run 06 | runs 08, 93fbc51 |
-| Skew across partition ports | 300 ps | 133 ps | runs 06 |
-| Partition cells | 16,000 planned (32,000 locked) | 18,877 (17,790 logic cells) | runs 05, 5d930fa |
-| Top cells | 13,000 planned (26,000 locked) | 6,242 | runs 01, 0299ba4 |
-| Partition utilization, cells over core less memories | 52% +- 2 | 51.7% | runs 05, 5d930fa |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.487 ns; top +0.875 ns; flat +0.489 ns | runs 10, 359c85c; runs 11, dc97588; runs 12, 79b6a17 |
+| Hold, fast corner | slack >= 0 | partition +0.066 ns; top +0.110 ns; flat +0.062 ns | runs 10; runs 11; runs 12 |
+| Landing of a 2048-byte frame | 280 cycles | 265 | runs 11, dc97588 |
+| Header to first buffer write | 12 cycles | 8 | runs 11, dc97588 |
+| Partition port budgets, four slots | every group | all met at both corners (flows' extraction) | runs 12, 79b6a17 |
+| Skew across partition ports | 300 ps | 175 ps (worst group, flat) | runs 12, 79b6a17 |
+| Partition cells | 16,000 planned (32,000 locked) | 17,181 (16,245 logic cells) | runs 12, 79b6a17 |
+| Top cells | 13,000 planned (26,000 locked) | 6,453 (77,243 at both levels) | runs 11, dc97588 |
+| Partition utilization, cells over core less memories | 52% +- 2 | 52.1% at 2,420.16 x 612.36 um | runs 12, 79b6a17 |
 | Channels between partitions | 30 um at most | 20.16 um | runs 03, 4f373ff |
-| Die outline | near-square | 2,770.56 x 2,892.12 um | flow settings, 93fbc51 |
-| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.13%; top not measured | runs 04, f3f3270 |
-| DRC and LVS | clean | partition clean; top not finished | runs 04, f3f3270 |
-| Line and branch coverage | 90% | 99.1% and 98.9% | testbench of b826955 before its last three mutant tests |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 3 of the 5 survivors caught by hand since | testbench of b826955 before its last three mutant tests |
+| Die outline | near-square | 2,770.56 x 2,831.64 um | runs 12, 79b6a17 |
+| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.106%; top 0.106% | runs 10; runs 11 |
+| DRC and LVS | clean | both levels clean | runs 10; runs 11 |
+| Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 11, dc97588 |
+| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 10; runs 11 |
 
-Figures marked run 04 come from the first layout of the partition, built
-from the RTL before commit dbcad08; the partition was rebuilt since (run
-05) and has not had a whole sign-off run on its current layout.
+Runs 10 and 11 are the whole sign-off runs; they were made before the one
+RTL change since freeze, and runs 12 rebuilt both levels after it. Flat
+timing in runs 12 read each level's own flow extraction, and shift mode
+was not timed flat. The landing and header figures come from the
+testbench's workload run in runs 11; CI measures them again on every
+landing.
 
 ## Tools
 
@@ -59,20 +63,25 @@ Debian's `rumur`.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place-wbm_port`, `make place-cedar_wbm` | layout of each level through placement |
-| `make layout-wbm_port` | the partition from placement to GDS and its views |
+| `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; the top's hold ECO stage (`make eco-cedar_wbm`) runs on its routed database |
 | `make flat` | flat timing of both levels against the partition's port budgets |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
-| `make checks` | scan shift through every chain, and the four-state reset check |
+| `make checks` | scan shift through every chain at both levels, the four-state reset check, and the minimum metal area of the top's final GDS, each with its bad case |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with the pin orders checked against the layouts |
+| `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing, scan shift and the four-state check; it lists every step that failed |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs sign-off's
-lock, design and bench checks at both levels, synthesis and placement of
-the partition with its constraint, supply and floorplan rule checks,
-equivalence of the placed netlist with the RTL, the early sign-off of both
-levels, and the floorplan rule check on a bad floorplan.
+lock, design, bench, coverage and mutants checks at both levels, synthesis
+and placement of the partition with its constraint, supply and floorplan
+rule checks, equivalence of the placed netlist with the RTL, the early
+sign-off of both levels, and the floorplan rule check on a bad floorplan.
+A local run took 39.5 minutes on a machine shared with a sign-off run,
+against the 20 minutes that CI aims at.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
-files.
+files. A whole sign-off takes about 75 minutes for the partition on 8
+cores, most of it in DRC.
 
 ## Documents
 
@@ -81,6 +90,8 @@ files.
 - [doc/interface.rst](doc/interface.rst): ports, registers and behaviour,
   enough to verify from
 - [doc/budgets.rst](doc/budgets.rst): the partition's port budgets
+- [doc/integration.rst](doc/integration.rst): the hand-off views, the slots,
+  clocks and supplies, and the west and east pin orders
 - [doc/design_review.rst](doc/design_review.rst): the plan's review and
   the test or run that covers each finding
 - [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models
@@ -88,30 +99,54 @@ files.
 
 ## Status
 
+Figures in the table come from the runs and commits named there. Runs 10
+and 11 are the whole sign-off runs of the partition and the top; runs 12
+rebuilt both levels after the one RTL change made since freeze, and the
+flat timing and scan figures of runs 12 are on those layouts.
+
 Closed:
 
-- Specification, interface specification, review table (17 rows, each
-  with its covering run passing) and the two protocol models.
-- The whole RTL at full size with all 18 memories; `EXCHANGES` is 16 from
-  the first synthesis.
+- Specification, interface specification, integration notes with the pin
+  orders, review table (17 rows, each with its covering run passing) and
+  the two protocol models.
+- The whole RTL at full size with all 18 memories, frozen at commit
+  9af4a44 with the die and partition outlines in the plan (section Freeze):
+  die 2,770.56 x 2,831.64 um, partition 2,420.16 x 612.36 um. One change
+  was made after freeze, for a failing test (commit cc67f42).
 - The testbench: eight runs, all passing, with the landing and header
-  figures, coverage and mutants above their bars.
-- Both levels synthesized and placed at full size within 5% of the period;
-  the partition routed to GDS with its views; the top routed once.
-- Flat timing of both levels against the partition's port budgets, the
-  scan shift through every partition chain, and the four-state reset check.
+  figures, coverage and mutants above their bars; random and all-ones
+  starts pass at gate level.
+- Both levels taken to GDS with their views; a whole sign-off run of each
+  level in both modes at the slow, typical and fast corners (runs 10 and
+  11).
+- Flat timing of both levels against every partition port budget in all
+  four slots, at the slow and fast corners (runs 09 and 12), scan shift
+  through every chain at both levels, and the four-state reset check.
+- `make signoff`, `make handoff` and the ECO stage on the routed top.
 
 Open:
 
-- A whole sign-off of the partition on its current layout, and of the top;
-  the top rebuilt on the taller partition (its die is now 2,892.12 um
-  high). `signoff/pending` lists the known misses.
+- No level has a SIGNOFF PASS. The partition's run 10 failed only on its
+  own stale pending row for gatesim (gatesim itself passed) and left record
+  open. The top's run 11 failed on its exceptions check (the reset bounds
+  reported as matching no path, cause not found) with the partition's
+  levels item open; every other check passed, DRC and LVS among them.
+- The layouts of runs 12, which carry the write-path fix, have had flat
+  timing, scan shift and the partition's timing checks, but no whole
+  sign-off run.
+- Surviving mutants: in the partition's draw 27 (a burst start beyond 1
+  MiB, too long for the run list), 30 and 97 (proved equivalent at the
+  ports by a formal comparison of the unit), 111; in the top's draw 98 and
+  107. The three write-path mutants (98, 107, 111) were shown to change
+  nothing at the top's ports in a lockstep simulation, and 111 changes only
+  which in-flight entry lists a page. No test catches them.
+- The interface specification leaves two cases of a receive reset open: a
+  landing whose last beat is already presented when the flush starts, and
+  the cycle from which a receive reset counts on the core side. The bench
+  holds `bw_ready` low around those resets.
+- Flat timing was run in functional mode only, and on sign-off's
+  extraction only for the layouts of runs 10 and 11; CI takes about 40
+  minutes against the 20 it aims at.
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than the north strip, because
   fencing it there overflowed (runs 03).
-- Two surviving mutants in the write path (the restart pointer after a
-  flush with no landing started, and the land pointer never toggling),
-  which show only when a receive-side flush falls in the one cycle
-  between two landings. The three others of that draw are caught by tests
-  added since, seen in hand runs; the next sign-off run measures them.
-- RTL freeze, and the hand-off views and pin-order notes for integration.
