@@ -75,9 +75,11 @@ its own run). Its extra-rule deck still wrote two Metal4 area markers
 (M4.d), at wire ends inside ``u_port0`` and ``u_port1`` beside their pins.
 The GDS that the check prepares leaves out the partitions' via cells at
 those ends (their Metal4 enclosures and cuts), which the top's final GDS
-has. With them the merged Metal4 is 0.149 um2, and the project's own area
-check (``make min-area``) finds no Metal1 to Metal5 shape under its
-minimum in the final GDS, merged over the whole hierarchy.
+has. With them the merged Metal4 is 0.149 um2. A first version of the
+project's own area check, merged over the whole hierarchy of this run's
+final GDS, found no Metal3 or Metal4 shape under 0.144 um2 and no Metal1
+shape under 0.09 um2; Metal2 and Metal5 were not measured on this layout.
+``make min-area`` was written from it and runs on the layouts of runs 12.
 
 The levels item is open because the partition's run of runs 10 was not a
 SIGNOFF PASS, and because its RTL changed after it (runs 12). The run
