@@ -20,22 +20,27 @@ FLAT_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 FLAT_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-# Partition: sign-off's extraction where its folder holds both the netlist and
-# the SPEF, else the flow's final database
+# Sign-off's extraction of both levels where both folders hold the netlist and
+# the SPEF, else the flows' own. The two extractions differ by about 0.2 ns of
+# clock insertion at the slow corner, so the levels never mix them.
 FLAT_PORT_SIGNOFF ?= $(BUILD)/signoff/wbm_port
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/cedar_wbm
+flat_signed = $(if $(wildcard $(1)/parasitics/$(FLAT_SPEF_slow).spef),$(wildcard $(1)/layout/final.v))
+flat_both_signed = $(and $(call flat_signed,$(FLAT_PORT_SIGNOFF)),$(call flat_signed,$(FLAT_TOP_SIGNOFF)))
+
+# Partition: its sign-off's extraction, else the flow's final database
 FLAT_PORT_FINAL ?= $(BUILD)/flow/wbm_port/final
-flat_port_signed = $(if $(wildcard $(FLAT_PORT_SIGNOFF)/parasitics/$(FLAT_SPEF_slow).spef),$(wildcard $(FLAT_PORT_SIGNOFF)/layout/final.v))
+flat_port_signed = $(if $(flat_both_signed),$(call flat_signed,$(FLAT_PORT_SIGNOFF)))
 flat_port_netlist = $(if $(flat_port_signed),$(FLAT_PORT_SIGNOFF)/layout/final.v,$(FLAT_PORT_FINAL)/6_final.v)
 flat_port_spef = $(if $(flat_port_signed),$(FLAT_PORT_SIGNOFF)/parasitics/$(FLAT_SPEF_$(1)).spef,$(FLAT_PORT_FINAL)/6_final.spef)
 
 # Top: sign-off's extraction, else the flow's final database, else wires
 # estimated by the place-and-route tool from the last saved stage
-FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/cedar_wbm
 FLAT_TOP_FINAL ?= $(BUILD)/flow/cedar_wbm/final
 FLAT_TOP_RESULTS ?= $(BUILD)/flow/cedar_wbm/results/ihp-sg13g2/cedar_wbm/base
 FLAT_TOP_DB ?= $(lastword $(wildcard $(addprefix $(FLAT_TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb)))
 FLAT_RC_TCL ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-flat_top_signed = $(if $(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_slow).spef),$(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v))
+flat_top_signed = $(if $(flat_both_signed),$(call flat_signed,$(FLAT_TOP_SIGNOFF)))
 flat_top_final = $(wildcard $(FLAT_TOP_FINAL)/6_final.v)
 flat_top_estimate = $(if $(flat_top_signed)$(flat_top_final),,$(FLAT_TOP_DB))
 flat_top_netlist = $(or $(flat_top_signed),$(flat_top_final),$(FLAT_DIR)/estimate/cedar_wbm.v)
