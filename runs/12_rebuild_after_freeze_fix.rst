@@ -68,3 +68,12 @@ folder of their own, from the committed files of commit 79b6a17:
 
 No whole sign-off ran on these layouts in this run. Shift mode was not
 timed flat.
+
+A flat run that read the partition's sign-off extraction of its new run
+and the top's flow extraction put the partitions' registers 0.230 to
+0.251 ns after the top's at the slow corner (484 passed, 12 failed: the
+four offset rows and eight ``cmd_*`` skew rows at up to 0.328 ns). The two
+extractions differ by about that much in the partition's clock insertion,
+and either one for both levels gives at most 0.083 ns, so ``make flat`` now
+takes sign-off's extraction only when both levels have it (commit of this
+record).
