@@ -80,6 +80,14 @@ project's own area check, merged over the whole hierarchy of this run's
 final GDS, found no Metal3 or Metal4 shape under 0.144 um2 and no Metal1
 shape under 0.09 um2; Metal2 and Metal5 were not measured on this layout.
 ``make min-area`` was written from it and runs on the layouts of runs 12.
+Run on the GDS that this sign-off run prepared for its DRC, it finds the
+same two shapes:
+
+.. code-block:: text
+
+   FAIL Metal4: 2 of 28050 polygons under 0.144 um2
+     0.1040 um2 at (2457.980, 2145.405) to (2458.180, 2145.925)
+     0.1359 um2 at (40.695, 1739.075) to (40.905, 1739.740)
 
 The levels item is open because the partition's run of runs 10 was not a
 SIGNOFF PASS, and because its RTL changed after it (runs 12). The run

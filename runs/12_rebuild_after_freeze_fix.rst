@@ -65,6 +65,10 @@ folder of their own, from the committed files of commit 79b6a17:
      - 0.089 to 4.634 ns, budget 0 to 4.7
    * - Scan shift
      - partition 7 passed, top 15 passed
+   * - Minimum metal area of the top's final GDS (``make min-area``)
+     - 5 passed: no Metal1 to Metal5 shape under its minimum
+   * - Four-state reset check (``make xcheck``)
+     - 210 passed, 0 failed
 
 No whole sign-off ran on these layouts in this run. Shift mode was not
 timed flat.
