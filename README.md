@@ -80,8 +80,8 @@ against the 20 minutes that CI aims at.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
-files. A whole sign-off takes about 75 minutes for the partition on 8
-cores, most of it in DRC.
+files. A whole sign-off takes about 75 minutes for the partition and 2
+hours for the top on 8 cores, most of it in DRC.
 
 ## Documents
 
