@@ -8,7 +8,8 @@ not reached or the figure was not measured in that run.
 
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
-with. Its rows for the top come from runs 11.
+with. Its rows for the top come from runs 11 and for the partition from
+runs 13.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,13 @@ with. Its rows for the top come from runs 11.
      - -
      - 0
      - 220,540 um2 of cells
+   * - Partition SIGNOFF PASS on its final layout (13)
+     - ``wbm_port``
+     - 4f783f4
+     - GDS, whole sign-off
+     - +0.319
+     - 0
+     - +0.046
+     - -
+     - 0
+     - 446,360 um2 of cells

@@ -15,3 +15,19 @@ cedar_wbm,setup_slack_ns,0.875474
 cedar_wbm,synth_cells,6453
 cedar_wbm,timed_endpoints,10266
 cedar_wbm,wire_length_um,2.48144e+06
+wbm_port,bench_cycles,18398
+wbm_port,bench_header_cycles,8
+wbm_port,bench_land_cycles,265
+wbm_port,cell_area_um2,446361
+wbm_port,core_area_um2,1.41523e+06
+wbm_port,die_area_um2,1.48201e+06
+wbm_port,excepted_endpoints,984
+wbm_port,exceptions,10
+wbm_port,hold_slack_ns,0.04595
+wbm_port,max_delays_ns,68.936
+wbm_port,period_ns,9.524
+wbm_port,power_mw,25.0213
+wbm_port,setup_slack_ns,0.319401
+wbm_port,synth_cells,17181
+wbm_port,timed_endpoints,20668
+wbm_port,wire_length_um,1.73853e+06

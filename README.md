@@ -10,19 +10,20 @@ partition, `wbm_port`, hardened once and placed four times.
 
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 
-**The design is not signed off.** Both levels have been taken to GDS and
-through a whole sign-off run (runs 10 and 11), and neither has a SIGNOFF
-PASS. Both were rebuilt after the one RTL fix made since freeze (runs
-12); those layouts pass flat timing against every partition port budget
-and the partition's timing checks, but have had no whole sign-off run.
-What is open is listed under Status and in `signoff/pending`.
+**The design is not signed off.** The partition, `wbm_port`, has a
+SIGNOFF PASS on its final layout (runs 13). The top, `cedar_wbm`, went
+through a whole sign-off run on its layout before the one RTL fix made
+since freeze (runs 11, SIGNOFF FAIL on its exceptions check), and its
+final layout (runs 12) passes flat timing against every partition port
+budget but has had no whole sign-off run. What is open is listed under
+Status and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.487 ns; top +0.875 ns; flat +0.489 ns | runs 10, 359c85c; runs 11, dc97588; runs 12, 79b6a17 |
-| Hold, fast corner | slack >= 0 | partition +0.066 ns; top +0.110 ns; flat +0.062 ns | runs 10; runs 11; runs 12 |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.319 ns; top +0.875 ns; flat +0.489 ns | runs 13, 4f783f4; runs 11, dc97588; runs 12, 79b6a17 |
+| Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.110 ns; flat +0.062 ns | runs 13; runs 11; runs 12 |
 | Landing of a 2048-byte frame | 280 cycles | 265 | runs 11, dc97588 |
 | Header to first buffer write | 12 cycles | 8 | runs 11, dc97588 |
 | Partition port budgets, four slots | every group | all met at both corners (flows' extraction) | runs 12, 79b6a17 |
@@ -32,13 +33,14 @@ What is open is listed under Status and in `signoff/pending`.
 | Partition utilization, cells over core less memories | 52% +- 2 | 52.1% at 2,420.16 x 612.36 um | runs 12, 79b6a17 |
 | Channels between partitions | 30 um at most | 20.16 um | runs 03, 4f373ff |
 | Die outline | near-square | 2,770.56 x 2,831.64 um | runs 12, 79b6a17 |
-| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.106%; top 0.106% | runs 10; runs 11 |
-| DRC and LVS | clean | both levels clean | runs 10; runs 11 |
+| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.091%; top 0.106% | runs 13; runs 11 |
+| DRC and LVS | clean | both levels clean | runs 13; runs 11 |
 | Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 11, dc97588 |
-| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 10; runs 11 |
+| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 13; runs 11 |
 
-Runs 10 and 11 are the whole sign-off runs; they were made before the one
-RTL change since freeze, and runs 12 rebuilt both levels after it. Flat
+Runs 11 and 13 are the whole sign-off runs behind these figures. The
+top's run 11 was made before the one RTL change since freeze, and runs 12
+rebuilt both levels after it; the partition's run 13 is on that rebuild. Flat
 timing in runs 12 read each level's own flow extraction, and shift mode
 was not timed flat. The landing and header figures come from the
 testbench's workload run in runs 11; CI measures them again on every
@@ -100,9 +102,9 @@ hours for the top on 8 cores, most of it in DRC.
 ## Status
 
 Figures in the table come from the runs and commits named there. Runs 10
-and 11 are the whole sign-off runs of the partition and the top; runs 12
-rebuilt both levels after the one RTL change made since freeze, and the
-flat timing and scan figures of runs 12 are on those layouts.
+and 11 are the first whole sign-off runs of the partition and the top;
+runs 12 rebuilt both levels after the one RTL change made since freeze,
+and runs 13 is the partition's SIGNOFF PASS on that rebuild.
 
 Closed:
 
@@ -117,8 +119,9 @@ Closed:
   figures, coverage and mutants above their bars; random and all-ones
   starts pass at gate level.
 - Both levels taken to GDS with their views; a whole sign-off run of each
-  level in both modes at the slow, typical and fast corners (runs 10 and
-  11).
+  level in both modes at the slow, typical and fast corners (runs 10, 11
+  and 13), and a SIGNOFF PASS of the partition on its final layout (runs
+  13).
 - Flat timing of both levels against every partition port budget in all
   four slots, at the slow and fast corners (runs 09 and 12), scan shift
   through every chain at both levels, and the four-state reset check.
@@ -126,14 +129,13 @@ Closed:
 
 Open:
 
-- No level has a SIGNOFF PASS. The partition's run 10 failed only on its
-  own stale pending row for gatesim (gatesim itself passed) and left record
-  open. The top's run 11 failed on its exceptions check (the reset bounds
-  reported as matching no path, cause not found) with the partition's
-  levels item open; every other check passed, DRC and LVS among them.
-- The layouts of runs 12, which carry the write-path fix, have had flat
-  timing, scan shift and the partition's timing checks, but no whole
-  sign-off run.
+- The top has no SIGNOFF PASS. Its run 11 failed on its exceptions check
+  (the reset bounds reported as matching no path, cause not found) with
+  the partition's levels item open; every other check passed, DRC and LVS
+  among them. The partition's SIGNOFF PASS (runs 13) is on its final
+  layout, and the top's final layout has not been run.
+- The top's layout of runs 12, which carries the write-path fix, has had
+  flat timing, scan shift and the area check, but no whole sign-off run.
 - Surviving mutants: in the partition's draw 27 (a burst start beyond 1
   MiB, too long for the run list), 30 and 97 (proved equivalent at the
   ports by a formal comparison of the unit), 111; in the top's draw 98 and
