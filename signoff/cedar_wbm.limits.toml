@@ -113,3 +113,9 @@ max = 280
 [[goal]]
 figure = "bench_header_cycles"
 max = 12
+
+# die outline fixed at RTL freeze: 2,770.56 x 2,831.64 um, near-square,
+# with four partitions of 52% utilization and 20.16 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 7845300

@@ -43,3 +43,9 @@ max = 280
 [[goal]]
 figure = "bench_header_cycles"
 max = 12
+
+# partition outline fixed at RTL freeze: 2,420.16 x 612.36 um, which gives
+# the specification's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1482100
