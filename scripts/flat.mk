@@ -1,7 +1,9 @@
 # Flat timing of both levels
 
-FLAT_DIR := $(BUILD)/flat
 FLAT_MODE ?= func
+FLAT_DIR ?= $(BUILD)/flat/$(FLAT_MODE)
+FLAT_MODES := func shift
+FLAT_SUMMARY ?= $(ROOT)/runs/flat_summary.txt
 FLAT_CORNERS := slow fast
 FLAT_TIGHTEN ?= 0.0
 FLAT_OFFSET_LIMIT ?=
@@ -46,7 +48,7 @@ flat_top_estimate = $(if $(flat_top_signed)$(flat_top_final),,$(FLAT_TOP_DB))
 flat_top_netlist = $(or $(flat_top_signed),$(flat_top_final),$(FLAT_DIR)/estimate/cedar_wbm.v)
 flat_top_spef = $(if $(flat_top_signed),$(FLAT_TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_$(1)).spef,$(if $(flat_top_final),$(FLAT_TOP_FINAL)/6_final.spef,$(FLAT_DIR)/estimate/cedar_wbm.spef))
 
-.PHONY: flat flat-bad
+.PHONY: flat flat-bad flat-modes flat-summary flat-summary-bad
 
 define flat_newline
 
@@ -94,8 +96,23 @@ flat:
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_corner,$(corner))$(flat_newline))
 	$(flat_count)
 
+# Both modes, then the summary of both; a mode that fails still gets its summary row
+flat-modes:
+	@failed=""; \
+	for mode in $(FLAT_MODES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat FLAT_MODE=$$mode FLAT_DIR=$(BUILD)/flat/$$mode \
+	    || failed="$$failed $$mode"; \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-summary || failed="$$failed summary"; \
+	if [ -n "$$failed" ]; then echo "flat-modes: failed:$$failed"; exit 1; fi
+
+# The committed summary of both modes at both corners, generated from their tables
+flat-summary:
+	python3 $(ROOT)/scripts/flat_summary.py --build $(BUILD)/flat --modes "$(FLAT_MODES)" \
+	  --corners "$(FLAT_CORNERS)" --commit "$$(git -C $(ROOT) rev-parse --short HEAD)" --out $(FLAT_SUMMARY)
+
 # Budgets tightened by 3 ns must fail
-FLAT_BAD_DIR = $(FLAT_DIR)_bad
+FLAT_BAD_DIR = $(BUILD)/flat_bad
 flat-bad:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat FLAT_TIGHTEN=3.0 \
 	  FLAT_DIR=$(FLAT_BAD_DIR) FLAT_CORNERS=slow > $(FLAT_BAD_DIR).log 2>&1; \
@@ -103,3 +120,16 @@ flat-bad:
 	  if [ $$status -eq 0 ]; then echo "flat: the tightened budgets passed"; exit 1; fi
 	@grep -E "(arrival|needs) max .* FAIL" $(FLAT_BAD_DIR)/slow.txt | head -5
 	@echo "flat: the tightened budgets failed, as they must"
+
+# A table cut before its closing count must fail the summary
+FLAT_SUMMARY_BAD_DIR = $(BUILD)/flat_summary_bad
+flat-summary-bad:
+	@test -f $(BUILD)/flat/func/slow.tsv || { echo "flat-summary-bad: no table $(BUILD)/flat/func/slow.tsv to cut"; exit 1; }
+	rm -rf $(FLAT_SUMMARY_BAD_DIR)
+	mkdir -p $(FLAT_SUMMARY_BAD_DIR)/func
+	grep -v '^count' $(BUILD)/flat/func/slow.tsv > $(FLAT_SUMMARY_BAD_DIR)/func/slow.tsv
+	@if python3 $(ROOT)/scripts/flat_summary.py --build $(FLAT_SUMMARY_BAD_DIR) --modes func --corners slow \
+	  --commit bad --out $(FLAT_SUMMARY_BAD_DIR)/summary.txt; then \
+	  echo "flat-summary-bad: the cut table passed"; exit 1; fi
+	@grep "no closing count" $(FLAT_SUMMARY_BAD_DIR)/summary.txt
+	@echo "flat-summary-bad: the cut table failed, as it must"

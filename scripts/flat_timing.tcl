@@ -34,6 +34,7 @@ proc finish {} {
     set passed 0
     set failed 0
     set file [open [file join $::out_dir $::corner.txt] w]
+    set tsv [open [file join $::out_dir $::corner.tsv] w]
     set line [format "%-44s %-8s %9s %9s %-5s %s" check instance figure limit verdict note]
     puts $line
     puts $file $line
@@ -42,13 +43,16 @@ proc finish {} {
         set line [format "%-44s %-8s %9s %9s %-5s %s" $check $instance $figure $limit $verdict $note]
         puts $line
         puts $file $line
+        puts $tsv [join [lmap word $entry { string map {\t { } \n { }} $word }] \t]
         if {$verdict eq "PASS"} { incr passed }
         if {$verdict eq "FAIL"} { incr failed }
     }
     set line "flat $::corner: $passed passed, $failed failed"
     puts $line
     puts $file $line
+    puts $tsv "count\t$passed\t$failed"
     close $file
+    close $tsv
     exit [expr {$failed > 0}]
 }
 
@@ -860,6 +864,58 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 row "design setup slack" all [ns $setup] 0.000 [verdict [expr {$setup >= 0}]]
 row "design hold slack" all [ns $hold] 0.000 [verdict [expr {$hold >= 0}]]
+
+# Name the worst path of a side, and of its asynchronous checks
+# Recovery and removal are timed with the other checks; their own group
+# shows whether any reset release was timed at all.
+proc worst_path {side args} {
+    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $ends]} { return {} }
+    set end [lindex $ends 0]
+    set path [$end path]
+    set start [get_full_name [[$path start_path] pin]]
+    list [expr {[$end slack] * 1e9}] $start [get_full_name [[$end vertex] pin]] [$end check_role]
+}
+set ::sta_recovery_removal_checks_enabled 1
+foreach {side check} {max setup min hold} {
+    lassign [worst_path $side] slack start end role
+    if {$slack eq ""} {
+        row "worst $check path" all - 0.000 FAIL "no path"
+    } else {
+        row "worst $check path" all [ns $slack] 0.000 [verdict [expr {$slack >= 0}]] "$role, $start to $end"
+    }
+}
+foreach {side check} {max recovery min removal} {
+    lassign [worst_path $side -path_group asynchronous] slack start end role
+    if {$slack eq "" && $check eq "removal"} {
+        # The constraints cut hold from every reset port. Where the
+        # synchronizers are bypassed (test mode), no removal check is left:
+        # show that every reset pin timed for recovery starts at a reset port.
+        set ends [sta::find_timing_paths -path_delay max -path_group asynchronous \
+            -group_path_count 10000000 -endpoint_path_count 1]
+        set from_ports 0
+        set other {}
+        foreach path_end $ends {
+            set start [get_full_name [[[$path_end path] start_path] pin]]
+            if {[string match *rst_n $start] && [llength [get_ports -quiet $start]]} {
+                incr from_ports
+            } elseif {[llength $other] < 3} {
+                lappend other $start
+            }
+        }
+        if {$from_ports && ![llength $other] && $from_ports == [llength $ends]} {
+            row "design $check slack" all - 0.000 INFO \
+                "no removal check: all $from_ports reset pins timed for recovery start at a reset port, whose hold the constraints cut (worst path of each pin)"
+        } else {
+            row "design $check slack" all - 0.000 FAIL \
+                "no $check check timed; [llength $ends] reset pins, $from_ports from reset ports, others from [join $other {, }]"
+        }
+    } elseif {$slack eq ""} {
+        row "design $check slack" all - 0.000 FAIL "no $check check timed"
+    } else {
+        row "design $check slack" all [ns $slack] 0.000 [verdict [expr {$slack >= 0 && $role eq $check}]] "$role, $start to $end"
+    }
+}
 report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $out_dir $corner.setup.txt]
 report_checks -path_delay min -group_path_count 5 -digits 3 > [file join $out_dir $corner.hold.txt]
 progress "worst paths in $corner.setup.txt and $corner.hold.txt"
