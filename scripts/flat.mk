@@ -109,7 +109,7 @@ flat-modes:
 # The committed summary of both modes at both corners, generated from their tables
 flat-summary:
 	python3 $(ROOT)/scripts/flat_summary.py --build $(BUILD)/flat --modes "$(FLAT_MODES)" \
-	  --corners "$(FLAT_CORNERS)" --commit "$$(git -C $(ROOT) rev-parse --short HEAD)" --out $(FLAT_SUMMARY)
+	  --corners "$(FLAT_CORNERS)" --commit "$$(git -C $(ROOT) rev-parse --short HEAD)" --root $(ROOT) --out $(FLAT_SUMMARY)
 
 # Budgets tightened by 3 ns must fail
 FLAT_BAD_DIR = $(BUILD)/flat_bad

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--corners", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--root", type=Path, help="paths under it are written relative to it")
     args = parser.parse_args()
 
     out = [
@@ -71,7 +72,10 @@ def main():
             out.append(f"{mode} {corner}: {passed} passed, {failed} failed")
             for row in rows:
                 if row["check"] in ("partition parasitics", "top parasitics"):
-                    out.append(f"  {row['check']}: {row['note']}")
+                    note = row["note"]
+                    if args.root and note.startswith(f"{args.root}/"):
+                        note = note[len(f"{args.root}/"):]
+                    out.append(f"  {row['check']}: {note}")
             for row in rows:
                 shown = row["check"] in SHOWN or row["check"].startswith("insertion offset")
                 if row["verdict"] == "FAIL" or shown:
