@@ -10,10 +10,11 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 .PHONY: signoff signoff-build signoff-wbm_port signoff-cedar_wbm signoff-scripts
 
 # Rebuild both levels from the RTL to GDS, the partition first
-SIGNOFF_BUILD_STEPS := synth-wbm_port place-wbm_port layout-wbm_port \
-	synth-cedar_wbm place-cedar_wbm layout-cedar_wbm
+# The top runs in a make of its own: the partition's routed views must exist
+# when its makefile is read, or the top is placed on the placed abstract.
 signoff-build:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SIGNOFF_BUILD_STEPS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-wbm_port place-wbm_port layout-wbm_port
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-cedar_wbm place-cedar_wbm layout-cedar_wbm
 
 # Run the whole sign-off of one level
 # The command empties its own folder, so its log is kept beside it.
