@@ -179,7 +179,7 @@ each partition is supplied from the top's TopMetal2 only.
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
 figure comes from its sign-off run (``make signoff``). The partition
-measured 0.106% in runs 10, and the top 0.106% in runs 11.
+measured 0.091% in runs 13, and the top 0.116% in runs 14.
 
 Budgets and flat timing
 -----------------------

@@ -8,8 +8,7 @@ not reached or the figure was not measured in that run.
 
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
-with. Its rows for the top come from runs 11 and for the partition from
-runs 13.
+with. Its rows for both levels come from runs 14.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +163,13 @@ runs 13.
      - -
      - 0
      - 446,360 um2 of cells
+   * - Top SIGNOFF PASS on its final layout, flat timing in both modes (14)
+     - ``cedar_wbm``
+     - fcfba43
+     - GDS, whole sign-off, flat
+     - +1.198 (flat +0.413)
+     - 0
+     - +0.113 (flat +0.032)
+     - -
+     - 0
+     - 216,585 um2 of cells
