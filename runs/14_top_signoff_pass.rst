@@ -192,3 +192,13 @@ before the partition's views existed. With the top in a make of its own
 views and GDS (dates aside) identical to the layouts signed here, at 8
 threads. The whole ``make signoff`` (rebuild, both sign-offs and the
 scripts in one run) was not run.
+
+Project scripts
+---------------
+
+``make signoff-scripts`` on the signed layouts, at commit a926a09, passed
+all six of its steps: flat timing in both modes (1,006 rows), the flat
+summary's bad case (a table cut before its count fails), scan shift
+through every chain (7 checks in the partition, 15 at the top), the
+four-state reset check (210) and the minimum metal area of the top's
+final GDS (5 layers).
