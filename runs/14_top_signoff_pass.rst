@@ -193,6 +193,17 @@ views and GDS (dates aside) identical to the layouts signed here, at 8
 threads. The whole ``make signoff`` (rebuild, both sign-offs and the
 scripts in one run) was not run.
 
+Partition under the current limits
+----------------------------------
+
+The partition's whole sign-off ran again after the top's, on the same
+layout and with the die-area goal now locked (``make signoff-wbm_port
+SIGNOFF_FLAGS=--record``, 8 cores, 68 minutes, at commit 7c5ce90). It gave
+SIGNOFF PASS with 29 checks and goals 3 of 3 (die area 1,482,009 um2
+against 1,482,100), and every recorded figure equal to runs 13: setup
++0.319 ns, hold +0.046 ns, IR 0.091%, 25.0 mW, mutants 28 of 30 and 18 of
+20. Its rows in ``runs/signoff.csv`` were written again unchanged.
+
 Project scripts
 ---------------
 

@@ -173,3 +173,13 @@ with. Its rows for both levels come from runs 14.
      - -
      - 0
      - 216,585 um2 of cells
+   * - Partition sign-off under the current limits (14)
+     - ``wbm_port``
+     - 7c5ce90
+     - GDS, whole sign-off
+     - +0.319
+     - 0
+     - +0.046
+     - -
+     - 0
+     - 446,360 um2 of cells

@@ -10,41 +10,39 @@ partition, `wbm_port`, hardened once and placed four times.
 
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 
-**The design is not signed off.** The partition, `wbm_port`, has a
-SIGNOFF PASS on its final layout (runs 13). The top, `cedar_wbm`, went
-through a whole sign-off run on its layout before the one RTL fix made
-since freeze (runs 11, SIGNOFF FAIL on its exceptions check), and its
-final layout (runs 12) passes flat timing against every partition port
-budget but has had no whole sign-off run. What is open is listed under
-Status and in `signoff/pending`.
+Both levels have a SIGNOFF PASS on their final layouts: the partition,
+`wbm_port`, in runs 13 and again in runs 14 under the current limits, and
+the top, `cedar_wbm`, in runs 14. Flat timing of both levels on sign-off's
+extraction passes every row in both modes (runs 14). The whole `make
+signoff` in one run (rebuild from a clean folder, both sign-offs and the
+scripts) has not been run; its parts were run one by one, and what is
+still open is listed under Status.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.319 ns; top +0.875 ns; flat +0.489 ns | runs 13, 4f783f4; runs 11, dc97588; runs 12, 79b6a17 |
-| Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.110 ns; flat +0.062 ns | runs 13; runs 11; runs 12 |
-| Landing of a 2048-byte frame | 280 cycles | 265 | runs 11, dc97588 |
-| Header to first buffer write | 12 cycles | 8 | runs 11, dc97588 |
-| Partition port budgets, four slots | every group | all met at both corners (flows' extraction) | runs 12, 79b6a17 |
-| Skew across partition ports | 300 ps | 175 ps (worst group, flat) | runs 12, 79b6a17 |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.319 ns; top +1.198 ns; flat +0.413 ns | runs 13, 4f783f4, and runs 14, 7c5ce90; runs 14, fcfba43; runs 14, 7c7c638 |
+| Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.113 ns; flat +0.032 ns | runs 13; runs 14; runs 14 |
+| Landing of a 2048-byte frame | 280 cycles | 265 | runs 14, fcfba43 |
+| Header to first buffer write | 12 cycles | 8 | runs 14, fcfba43 |
+| Partition port budgets, four slots, both modes | every group | all 1,006 flat rows pass (sign-off's extraction) | runs 14, 7c7c638 |
+| Skew across partition ports | 300 ps | 225 ps (worst group, `cmd_*` inputs of `u_port0`, flat); top's port registers 61 ps | runs 14, 7c7c638; runs 14, fcfba43 |
 | Partition cells | 16,000 planned (32,000 locked) | 17,181 (16,245 logic cells) | runs 12, 79b6a17 |
-| Top cells | 13,000 planned (26,000 locked) | 6,453 (77,243 at both levels) | runs 11, dc97588 |
+| Top cells | 13,000 planned (26,000 locked) | 6,453 (77,243 at both levels) | runs 14, fcfba43 |
 | Partition utilization, cells over core less memories | 52% +- 2 | 52.1% at 2,420.16 x 612.36 um | runs 12, 79b6a17 |
 | Channels between partitions | 30 um at most | 20.16 um | runs 03, 4f373ff |
-| Die outline | near-square | 2,770.56 x 2,831.64 um | runs 12, 79b6a17 |
-| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.091%; top 0.106% | runs 13; runs 11 |
-| DRC and LVS | clean | both levels clean | runs 13; runs 11 |
-| Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 11, dc97588 |
-| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 13; runs 11 |
+| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 14, fcfba43 |
+| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.091%; top 0.116% | runs 13; runs 14 |
+| DRC and LVS | clean | both levels clean | runs 13; runs 14 |
+| Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 14, fcfba43 |
+| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 13; runs 14 |
 
-Runs 11 and 13 are the whole sign-off runs behind these figures. The
-top's run 11 was made before the one RTL change since freeze, and runs 12
-rebuilt both levels after it; the partition's run 13 is on that rebuild. Flat
-timing in runs 12 read each level's own flow extraction, and shift mode
-was not timed flat. The landing and header figures come from the
-testbench's workload run in runs 11; CI measures them again on every
-landing.
+Runs 13 and 14 are the whole sign-off runs behind these figures, both on
+the layouts that runs 12 built after the one RTL change since freeze. The
+flat figures read each level's own sign-off extraction, never the flows'.
+The landing and header figures come from the testbench's workload run; CI
+measures them again on every landing.
 
 ## Tools
 
@@ -66,11 +64,11 @@ Debian's `rumur`.
 | `make synth` | synthesis of both levels |
 | `make place-wbm_port`, `make place-cedar_wbm` | layout of each level through placement |
 | `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; the top's hold ECO stage (`make eco-cedar_wbm`) runs on its routed database |
-| `make flat` | flat timing of both levels against the partition's port budgets |
+| `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode or in both with the summary `runs/flat_summary.txt` |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain at both levels, the four-state reset check, and the minimum metal area of the top's final GDS, each with its bad case |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with the pin orders checked against the layouts |
-| `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing, scan shift and the four-state check; it lists every step that failed |
+| `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing in both modes, scan shift, the four-state check and the area check; it lists every step that failed |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs sign-off's
 lock, design, bench, coverage and mutants checks at both levels, synthesis
@@ -103,8 +101,9 @@ hours for the top on 8 cores, most of it in DRC.
 
 Figures in the table come from the runs and commits named there. Runs 10
 and 11 are the first whole sign-off runs of the partition and the top;
-runs 12 rebuilt both levels after the one RTL change made since freeze,
-and runs 13 is the partition's SIGNOFF PASS on that rebuild.
+runs 12 rebuilt both levels after the one RTL change made since freeze;
+runs 13 and 14 are the SIGNOFF PASS of the partition and of the top on
+that rebuild, and runs 14 also holds the flat timing of both modes.
 
 Closed:
 
@@ -118,24 +117,26 @@ Closed:
 - The testbench: eight runs, all passing, with the landing and header
   figures, coverage and mutants above their bars; random and all-ones
   starts pass at gate level.
-- Both levels taken to GDS with their views; a whole sign-off run of each
-  level in both modes at the slow, typical and fast corners (runs 10, 11
-  and 13), and a SIGNOFF PASS of the partition on its final layout (runs
-  13).
-- Flat timing of both levels against every partition port budget in all
-  four slots, at the slow and fast corners (runs 09 and 12), scan shift
-  through every chain at both levels, and the four-state reset check.
-- `make signoff`, `make handoff` and the ECO stage on the routed top.
+- Both levels taken to GDS with their views, and a SIGNOFF PASS of each on
+  its final layout in both modes at the slow, typical and fast corners
+  (partition runs 13, top runs 14). The top's exceptions failure of runs
+  11 came from a constraint file changed while that run was in progress;
+  the bounds were kept and pass.
+- Flat timing of both levels on sign-off's extraction, in func and shift
+  mode at the slow and fast corners: every partition port group in all
+  four slots within budget, the resets, scan and test controls, clock
+  insertion, skew, setup, hold, recovery and removal, 1,006 rows passing
+  (`runs/flat_summary.txt`). Scan shift through every chain at both
+  levels, and the four-state reset check.
+- `make signoff`, `make handoff` and the ECO stage on the routed top. A
+  rebuild of both levels from an empty build folder gives layouts
+  identical to the signed ones.
 
 Open:
 
-- The top has no SIGNOFF PASS. Its run 11 failed on its exceptions check
-  (the reset bounds reported as matching no path, cause not found) with
-  the partition's levels item open; every other check passed, DRC and LVS
-  among them. The partition's SIGNOFF PASS (runs 13) is on its final
-  layout, and the top's final layout has not been run.
-- The top's layout of runs 12, which carries the write-path fix, has had
-  flat timing, scan shift and the area check, but no whole sign-off run.
+- The whole `make signoff` has not been run as one run; its rebuild, the
+  two sign-offs and the flat timing were run one by one on the same
+  commits' files.
 - Surviving mutants: in the partition's draw 27 (a burst start beyond 1
   MiB, too long for the run list), 30 and 97 (proved equivalent at the
   ports by a formal comparison of the unit), 111; in the top's draw 98 and
@@ -146,9 +147,12 @@ Open:
   landing whose last beat is already presented when the flush starts, and
   the cycle from which a receive reset counts on the core side. The bench
   holds `bw_ready` low around those resets.
-- Flat timing was run in functional mode only, and on sign-off's
-  extraction only for the layouts of runs 10 and 11; CI takes about 40
-  minutes against the 20 it aims at.
+- In shift mode the flat run has no removal check to time: with the
+  synchronizers bypassed, the only asynchronous checks left are the 20
+  synchronizer stages' recovery from the reset ports, whose hold the
+  constraints cut. That row is reported and not counted.
+- CI takes about 40 minutes against the 20 it aims at; the testbench and
+  the mutant draws at both levels take most of it.
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than the north strip, because
   fencing it there overflowed (runs 03).
