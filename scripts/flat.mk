@@ -2,7 +2,14 @@
 
 FLAT_MODE ?= func
 FLAT_DIR ?= $(BUILD)/flat/$(FLAT_MODE)
-FLAT_MODES := func shift
+FLAT_MODES := func shift flow
+
+# Sign-off's two modes hold scan_en and test_mode constant. The flows'
+# constraints leave both free, so their third mode is the one that times
+# those controls across the levels.
+FLAT_TOP_SDC_func := $(ROOT)/constraints/cedar_wbm.sdc
+FLAT_TOP_SDC_shift := $(ROOT)/constraints/cedar_wbm.sdc
+FLAT_TOP_SDC_flow := $(ROOT)/constraints/cedar_wbm_flow.sdc
 FLAT_SUMMARY ?= $(ROOT)/runs/flat_summary.txt
 FLAT_CORNERS := slow fast
 FLAT_TIGHTEN ?= 0.0
@@ -62,7 +69,7 @@ define flat_corner
 	  FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_ESTIMATE="$(notdir $(flat_top_estimate))" \
 	  FLAT_PORT_NETLIST=$(flat_port_netlist) FLAT_PORT_SPEF=$(call flat_port_spef,$(1)) \
 	  FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
-	  FLAT_TOP_SDC=$(ROOT)/constraints/cedar_wbm.sdc FLAT_PORT_SDC=$(FLAT_PORT_SDC) FLAT_PORT_TOML=$(FLAT_PORT_TOML) \
+	  FLAT_TOP_SDC=$(FLAT_TOP_SDC_$(FLAT_MODE)) FLAT_PORT_SDC=$(FLAT_PORT_SDC) FLAT_PORT_TOML=$(FLAT_PORT_TOML) \
 	  $(FLAT_STA_EXE) -exit -no_init -threads $(FLAT_THREADS) $(ROOT)/scripts/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_DIR)/$(1).log | grep --line-buffered '^flat $(1): .*s)$$' || true
 endef
