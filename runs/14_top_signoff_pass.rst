@@ -144,8 +144,8 @@ memories' hold time on data pins driven straight from a register.
 Flat timing
 -----------
 
-``make flat-modes`` read the partition's extraction of runs 13 and the
-top's of this run, with both netlists from sign-off's own export, and
+``make flat-modes`` read the partition's extraction of runs 13 (equal to
+that of its second run below) and the top's of this run, with both netlists from sign-off's own export, and
 generated ``runs/flat_summary.txt``:
 
 .. list-table::
@@ -171,6 +171,14 @@ generated ``runs/flat_summary.txt``:
      - 251
      - 0
      - hold +0.032
+   * - flows' mode, slow
+     - 262
+     - 6
+     - recovery -0.304 (``test_mode`` into ``u_port0``)
+   * - flows' mode, fast
+     - 267
+     - 1
+     - ``mac0_xrdy_ready`` arrival 0.003 early
 
 Every partition port group meets its budget in all four slots in both
 modes, with the resets' bounds (recovery +4.679 ns, removal +0.290 ns in
@@ -181,6 +189,36 @@ synchronizer stages' recovery from the reset ports, whose hold the
 constraints cut; that row is reported and not counted. Flat hold inside a
 partition is 0.014 ns worse than in the partition's own run (0.032 against
 0.046 ns).
+
+Sign-off holds ``scan_en`` and ``test_mode`` constant in both of its
+modes, so a third mode, with the flows' constraints, was added to time
+them across the levels (commit fc32b57). It fails 7 of 538 rows:
+
+.. code-block:: text
+
+   FAIL scan_en... in setup slack u_port0 -0.304 ns
+   FAIL scan_en... in arrival max u_port0 4.634 ns (budget 4.286, pin from 4.625)
+   FAIL scan_en... in setup slack u_port2 -0.103 ns
+   FAIL design recovery slack all -0.304 ns (recovery, test_mode to
+        u_port0/u_landing.u_rx_side.closed_drop_gray[12]$_DFFE_PP0P_/RESET_B)
+   FAIL mac_xrdy_ready in arrival min u_port0 -0.003 ns (pin up to 0.002)
+
+The worst path leaves ``test_mode`` at 5.214 ns (1.905 ns of input delay
+counted from the top registers' mean arrival of 3.309 ns), crosses the
+spine through 22 buffers in 2.85 ns, and reaches the receive-clock reset
+pins of ``u_port0`` at 9.470 ns, against the flows' bound of one receive
+period (9.412 ns less 0.246 ns of recovery). That bound ignores clock
+latency, so it counts the input's reference latency but not the
+partition's receive-clock insertion, which its timing view folds in at
+the top; the top's own flow therefore passed the same path. The arrival
+of 4.634 ns at ``u_port0`` still misses the test controls' budget of 45%
+of the period, and the ``u_port2`` row (-0.103 ns) was not traced
+further. The transfer-ready row fails only under the 0.05 ns of early
+margin that the flows' constraints add to the top's input; func mode
+passes it. A fix moves the test controls' budget and bound in both
+levels' constraints (or feeds the controls nearer the north) and rebuilds
+and signs off both levels, which did not fit this session. The rows are
+listed in ``signoff/pending``.
 
 Clean rebuild
 -------------

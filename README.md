@@ -13,7 +13,8 @@ partition, `wbm_port`, hardened once and placed four times.
 Both levels have a SIGNOFF PASS on their final layouts: the partition,
 `wbm_port`, in runs 13 and again in runs 14 under the current limits, and
 the top, `cedar_wbm`, in runs 14. Flat timing of both levels on sign-off's
-extraction passes every row in both modes (runs 14). The whole `make
+extraction passes every row in sign-off's two modes, but misses 7 rows in
+the flows' mode, where the test controls are free (runs 14). The whole `make
 signoff` in one run (rebuild from a clean folder, both sign-offs and the
 scripts) has not been run; its parts were run one by one, and what is
 still open is listed under Status.
@@ -26,7 +27,7 @@ still open is listed under Status.
 | Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.113 ns; flat +0.032 ns | runs 13; runs 14; runs 14 |
 | Landing of a 2048-byte frame | 280 cycles | 265 | runs 14, fcfba43 |
 | Header to first buffer write | 12 cycles | 8 | runs 14, fcfba43 |
-| Partition port budgets, four slots, both modes | every group | all 1,006 flat rows pass (sign-off's extraction) | runs 14, 7c7c638 |
+| Partition port budgets, four slots, three modes | every group | func and shift: all 1,006 flat rows pass; flows' mode: 531 pass, 7 fail (test controls at `u_port0` and `u_port2`, transfer-ready 3 ps early) | runs 14, 7c7c638 and 58967c8 |
 | Skew across partition ports | 300 ps | 225 ps (worst group, `cmd_*` inputs of `u_port0`, flat); top's port registers 61 ps | runs 14, 7c7c638; runs 14, fcfba43 |
 | Partition cells | 16,000 planned (32,000 locked) | 17,181 (16,245 logic cells) | runs 12, 79b6a17 |
 | Top cells | 13,000 planned (26,000 locked) | 6,453 (77,243 at both levels) | runs 14, fcfba43 |
@@ -64,11 +65,11 @@ Debian's `rumur`.
 | `make synth` | synthesis of both levels |
 | `make place-wbm_port`, `make place-cedar_wbm` | layout of each level through placement |
 | `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; the top's hold ECO stage (`make eco-cedar_wbm`) runs on its routed database |
-| `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode or in both with the summary `runs/flat_summary.txt` |
+| `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode (`FLAT_MODE=func`, `shift` or `flow`) or in all three with the summary `runs/flat_summary.txt` |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain at both levels, the four-state reset check, and the minimum metal area of the top's final GDS, each with its bad case |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with the pin orders checked against the layouts |
-| `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing in both modes, scan shift, the four-state check and the area check; it lists every step that failed |
+| `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing in three modes, scan shift, the four-state check and the area check; it lists every step that failed |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs sign-off's
 lock, design, bench, coverage and mutants checks at both levels, synthesis
@@ -103,7 +104,7 @@ Figures in the table come from the runs and commits named there. Runs 10
 and 11 are the first whole sign-off runs of the partition and the top;
 runs 12 rebuilt both levels after the one RTL change made since freeze;
 runs 13 and 14 are the SIGNOFF PASS of the partition and of the top on
-that rebuild, and runs 14 also holds the flat timing of both modes.
+that rebuild, and runs 14 also holds the flat timing of all three modes.
 
 Closed:
 
@@ -124,8 +125,8 @@ Closed:
   the bounds were kept and pass.
 - Flat timing of both levels on sign-off's extraction, in func and shift
   mode at the slow and fast corners: every partition port group in all
-  four slots within budget, the resets, scan and test controls, clock
-  insertion, skew, setup, hold, recovery and removal, 1,006 rows passing
+  four slots within budget, the resets, scan ports, clock insertion, skew,
+  setup, hold, recovery and removal, 1,006 rows passing
   (`runs/flat_summary.txt`). Scan shift through every chain at both
   levels, and the four-state reset check.
 - `make signoff`, `make handoff` and the ECO stage on the routed top. A
@@ -147,6 +148,20 @@ Open:
   landing whose last beat is already presented when the flush starts, and
   the cycle from which a receive reset counts on the core side. The bench
   holds `bw_ready` low around those resets.
+- Flat timing in the flows' mode, the only one in which `scan_en` and
+  `test_mode` are free (sign-off holds both constant in every mode), fails
+  7 of 538 rows at the top's final layout (runs 14, listed in
+  `signoff/pending`). At the slow corner `test_mode` reaches the
+  receive-clock reset pins of `u_port0` 0.304 ns past its bound of one
+  receive period, because the bound counts the input's 3.3 ns reference
+  latency but not the partition's clock insertion, and the test controls'
+  group misses by 0.103 ns in `u_port2`. The group reaches `u_port0` at
+  4.634 ns against its budget of 4.286 ns (45% of the period), through 22
+  buffers on the spine from the south test pins. At the fast corner
+  `mac0_xrdy_ready` is 3 ps early under the flows' own 0.05 ns input
+  margin, which func mode passes. A fix moves the test controls' budget
+  and bound in both levels' constraints and rebuilds both levels, which
+  did not fit this session.
 - In shift mode the flat run has no removal check to time: with the
   synchronizers bypassed, the only asynchronous checks left are the 20
   synchronizer stages' recovery from the reset ports, whose hold the
