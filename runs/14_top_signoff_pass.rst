@@ -145,8 +145,9 @@ Flat timing
 -----------
 
 ``make flat-modes`` read the partition's extraction of runs 13 (equal to
-that of its second run below) and the top's of this run, with both netlists from sign-off's own export, and
-generated ``runs/flat_summary.txt``:
+that of its second run below) and the top's of this run, with both
+netlists from sign-off's own export, and generated
+``runs/flat_summary.txt``:
 
 .. list-table::
    :header-rows: 1
