@@ -213,8 +213,9 @@ latency, so it counts the input's reference latency but not the
 partition's receive-clock insertion, which its timing view folds in at
 the top; the top's own flow therefore passed the same path. The arrival
 of 4.634 ns at ``u_port0`` still misses the test controls' budget of 45%
-of the period, and the ``u_port2`` row (-0.103 ns) was not traced
-further. The transfer-ready row fails only under the 0.05 ns of early
+of the period. The ``u_port2`` row (-0.103 ns) is ``scan_en`` into the
+scan enables of the partition's receive-clock registers
+(``no_credit_count[6]``), under the same bound. The transfer-ready row fails only under the 0.05 ns of early
 margin that the flows' constraints add to the top's input; func mode
 passes it. A fix moves the test controls' budget and bound in both
 levels' constraints (or feeds the controls nearer the north) and rebuilds

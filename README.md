@@ -154,8 +154,9 @@ Open:
   `signoff/pending`). At the slow corner `test_mode` reaches the
   receive-clock reset pins of `u_port0` 0.304 ns past its bound of one
   receive period, because the bound counts the input's 3.3 ns reference
-  latency but not the partition's clock insertion, and the test controls'
-  group misses by 0.103 ns in `u_port2`. The group reaches `u_port0` at
+  latency but not the partition's clock insertion, and `scan_en` misses
+  the same bound by 0.103 ns at the receive-clock scan enables of
+  `u_port2`. The group reaches `u_port0` at
   4.634 ns against its budget of 4.286 ns (45% of the period), through 22
   buffers on the spine from the south test pins. At the fast corner
   `mac0_xrdy_ready` is 3 ps early under the flows' own 0.05 ns input
