@@ -188,12 +188,14 @@ The budget of every partition port, with the top's share of each, is in the
 partition port budgets document, section Budgets. ``make flat`` times both
 levels flat on their extracted parasitics at the slow corner (setup, with the
 constraints' derates) and the fast corner (hold), in one mode
-(``FLAT_MODE=func`` or ``shift``), and writes ``build/flat/MODE/slow.txt``
+(``FLAT_MODE=func``, ``shift`` or ``flow``), and writes ``build/flat/MODE/slow.txt``
 and ``fast.txt``: one line for each port group in each of the four slots
 against its budget, the resets' bounds, the insertion offset of each
 partition's clock, the skew of registers on port paths across the levels,
 and the whole design's setup, hold, recovery and removal with the worst path
-of each. ``make flat-modes`` runs both modes and writes the committed summary
+of each. ``make flat-modes`` runs both modes and a third with the flows'
+constraints (``FLAT_MODE=flow``), the only one in which ``scan_en`` and
+``test_mode`` are free, and writes the committed summary
 ``runs/flat_summary.txt``. Sign-off's extraction is read where both levels'
 sign-off folders hold it, else the flows' own; the two are never mixed.
 
