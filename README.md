@@ -162,7 +162,8 @@ Open:
   `mac0_xrdy_ready` is 3 ps early under the flows' own 0.05 ns input
   margin, which func mode passes. A fix moves the test controls' budget
   and bound in both levels' constraints and rebuilds both levels, which
-  did not fit this session.
+  did not fit this session. Until then `make signoff-scripts` and `make
+  signoff` report `flat-modes` as failed.
 - In shift mode the flat run has no removal check to time: with the
   synchronizers bypassed, the only asynchronous checks left are the 20
   synchronizer stages' recovery from the reset ports, whose hold the
