@@ -140,3 +140,41 @@ flat-summary-bad:
 	  echo "flat-summary-bad: the cut table passed"; exit 1; fi
 	@grep "no closing count" $(FLAT_SUMMARY_BAD_DIR)/summary.txt
 	@echo "flat-summary-bad: the cut table failed, as it must"
+
+# Budget table of every partition port group, written from the flat tables of
+# func and shift. BUDGET_TABLE_CONTROLS=flow adds the flows' mode, the only one
+# that times the test controls, in a section of its own.
+BUDGET_TABLE ?= $(ROOT)/doc/budget_table.rst
+BUDGET_TABLE_CONTROLS ?=
+budget_table = python3 $(ROOT)/scripts/budget_table.py --commit-file $(BUILD)/build_commit.txt \
+  --signoff $(BUILD)/signoff --views $(BUILD)/flow/wbm_port/views
+
+.PHONY: budget-table budget-table-bad
+
+budget-table:
+	@test -n "$(strip $(RUN_NAME))" || { echo "budget-table: give the run, as in make budget-table RUN_NAME=\"runs 15\""; exit 1; }
+	$(budget_table) --flat $(BUILD)/flat --run "$(RUN_NAME)" --output $(BUDGET_TABLE) \
+	  $(if $(BUDGET_TABLE_CONTROLS),--control-mode $(BUDGET_TABLE_CONTROLS))
+
+# A damaged figure and a missing corner must each fail the table
+BUDGET_TABLE_BAD_DIR = $(BUILD)/budget_table_bad
+budget-table-bad:
+	@test -f $(BUILD)/flat/func/slow.tsv || { echo "budget-table-bad: no table $(BUILD)/flat/func/slow.tsv to damage"; exit 1; }
+	rm -rf $(BUDGET_TABLE_BAD_DIR)
+	@for case in figure corner; do \
+	  mkdir -p $(BUDGET_TABLE_BAD_DIR)/$$case; \
+	  for mode in func shift; do cp -r $(BUILD)/flat/$$mode $(BUDGET_TABLE_BAD_DIR)/$$case/; done; \
+	done
+	awk -F '\t' -v OFS='\t' '$$1 == "mac_credit out needs max" && $$2 == "u_port2" { $$3 = "1.48O" } 1' \
+	  $(BUILD)/flat/func/slow.tsv > $(BUDGET_TABLE_BAD_DIR)/figure/func/slow.tsv
+	rm $(BUDGET_TABLE_BAD_DIR)/corner/shift/fast.tsv
+	@for case in figure corner; do \
+	  if $(budget_table) --flat $(BUDGET_TABLE_BAD_DIR)/$$case --run budget-table-bad \
+	    --output $(BUDGET_TABLE_BAD_DIR)/$$case/budget_table.rst > $(BUDGET_TABLE_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "budget-table-bad: the $$case case passed"; exit 1; \
+	  fi; \
+	  test ! -e $(BUDGET_TABLE_BAD_DIR)/$$case/budget_table.rst || { echo "budget-table-bad: the $$case case wrote a table"; exit 1; }; \
+	done
+	@grep "figure '1.48O' is not a number" $(BUDGET_TABLE_BAD_DIR)/figure.log
+	@grep "no table .*/corner/shift/fast.tsv" $(BUDGET_TABLE_BAD_DIR)/corner.log
+	@echo "budget-table-bad: the damaged figure and the missing corner failed, as they must"
