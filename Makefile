@@ -33,6 +33,9 @@ include tools/tools.mk
 # hand-off views of both levels
 -include flow/handoff.mk
 
+# pin orders against the layouts
+-include scripts/pin_order.mk
+
 # sign-off
 -include signoff/signoff.mk
 
