@@ -36,6 +36,9 @@ include tools/tools.mk
 # pin orders against the layouts
 -include scripts/pin_order.mk
 
+# IR report, one abstract for four slots, cells per unit
+-include scripts/handoff_checks.mk
+
 # sign-off
 -include signoff/signoff.mk
 
