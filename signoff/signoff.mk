@@ -10,9 +10,13 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 .PHONY: signoff signoff-build signoff-wbm_port signoff-cedar_wbm signoff-scripts
 
 # Rebuild both levels from the RTL to GDS, the partition first
+# The build folder records the commit that the layouts come from.
 # The top runs in a make of its own: the partition's routed views must exist
 # when its makefile is read, or the top is placed on the placed abstract.
 signoff-build:
+	@mkdir -p $(BUILD)
+	@{ git -C $(ROOT) rev-parse HEAD | tr -d '\n'; git -C $(ROOT) diff --quiet HEAD || printf -- '-dirty'; echo; } > $(BUILD)/build_commit.txt
+	@echo "signoff-build: layouts of commit $$(cat $(BUILD)/build_commit.txt)"
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-wbm_port place-wbm_port layout-wbm_port
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-cedar_wbm place-cedar_wbm layout-cedar_wbm
 
