@@ -187,6 +187,19 @@ modules (``wbm_sram_*``, ``wbm_clock_gate``, ``wbm_sync`` and
 slot descriptors and the counters, with ``scan_en`` on the gate's test
 pin.
 
+Size of each level
+------------------
+
+The plan estimated 16,000 cells for the partition and 13,000 for the top.
+Synthesis of the frozen RTL gives 17,181 cells for the partition and 6,453
+for the top, 75,177 in all with four partitions, so the top is about half
+the size planned (runs 11 counted the same 6,453). The locked ceilings
+(32,000 cells for the partition and 26,000 for the top) do not change. The table below gives the cells of each unit after synthesis and in
+the final layout, where clock trees, port buffers, repair buffers and scan
+stitching have been added.
+
+.. include:: unit_cells.rst
+
 Memories
 --------
 
@@ -541,9 +554,11 @@ of 30.24 um, a spine of 300 um and a north strip of 300.30 um.
 The north strip holds the two free-list memories side by side (2 x 784.48 =
 1,569 um wide and 191 um high) west of the spine's column, with the
 allocator, quota arbiter, release queue, ring node and command dispatch
-beside them. The top's 13,000 cells need about 340,000 um2 when placed, at
-the partition's average of 26 um2 per placed cell. The north strip, spine
-and west strip offer about 1,250,000 um2 outside the free-list memories.
+beside them. The top's 13,000 cells of the first estimate needed about
+340,000 um2 when placed, at the partition's average of 26 um2 per placed
+cell, and the 6,453 of its synthesis took 216,585 um2 in the final layout
+(runs 12). The north strip, spine and west strip offer about 1,250,000 um2
+outside the free-list memories.
 
 .. list-table:: Pins, with clocks and resets
    :header-rows: 1
