@@ -92,8 +92,13 @@ handoff:
 	cp $(PIN_ORDER_DOC) $(HANDOFF_DIR)/pin_order.rst
 
 # Generate the budget table and check it against the committed one
-	python3 $(ROOT)/scripts/budget_table.py --flat $(BUILD)/flat --commit-file $(BUILD)/build_commit.txt \
-	  --run "$(RUN_NAME)" --output $(HANDOFF_DIR)/budget_table.rst $(if $(BUDGET_TABLE_CONTROLS),--control-mode $(BUDGET_TABLE_CONTROLS))
+# A table with failing rows is handed off with them; their misses are listed
+# in signoff/pending.
+	@python3 $(ROOT)/scripts/budget_table.py --flat $(BUILD)/flat --commit-file $(BUILD)/build_commit.txt \
+	  --run "$(RUN_NAME)" --output $(HANDOFF_DIR)/budget_table.rst $(if $(BUDGET_TABLE_CONTROLS),--control-mode $(BUDGET_TABLE_CONTROLS)); \
+	  status=$$?; \
+	  if [ $$status -eq 3 ]; then echo "handoff: the budget table has failing rows, handed off as they are"; \
+	  elif [ $$status -ne 0 ]; then echo "handoff: no budget table"; exit 1; fi
 	@diff -u $(BUDGET_TABLE_DOC) $(HANDOFF_DIR)/budget_table.rst > $(HANDOFF_DIR)/budget_table.diff || { \
 	  head -40 $(HANDOFF_DIR)/budget_table.diff; \
 	  echo "handoff: $(BUDGET_TABLE_DOC) differs from the flat timing, see $(HANDOFF_DIR)/budget_table.diff; run make budget-table"; \

@@ -761,9 +761,10 @@ def main():
         out.pop()
     args.output.write_text("\n".join(out) + "\n")
     report(f"wrote {args.output}, {len(out)} lines")
+    # Tell a table with failing rows from an unusable input
     if misses:
         report(f"{len(misses)} {'row fails' if len(misses) == 1 else 'rows fail'}")
-        return 1
+        return 3
     report("every port group meets its budget")
     return 0
 

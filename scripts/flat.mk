@@ -142,10 +142,11 @@ flat-summary-bad:
 	@echo "flat-summary-bad: the cut table failed, as it must"
 
 # Budget table of every partition port group, written from the flat tables of
-# func and shift. BUDGET_TABLE_CONTROLS=flow adds the flows' mode, the only one
-# that times the test controls, in a section of its own.
+# func and shift. The flows' mode, the only one that times the test controls,
+# adds their section (BUDGET_TABLE_CONTROLS= leaves it out). The script exits
+# with 3 when it wrote a table with failing rows, and with 1 when it wrote none.
 BUDGET_TABLE ?= $(ROOT)/doc/budget_table.rst
-BUDGET_TABLE_CONTROLS ?=
+BUDGET_TABLE_CONTROLS ?= flow
 budget_table = python3 $(ROOT)/scripts/budget_table.py --commit-file $(BUILD)/build_commit.txt \
   --signoff $(BUILD)/signoff --views $(BUILD)/flow/wbm_port/views
 
