@@ -17,6 +17,10 @@ from one partition pin to another. The ready inputs ``bw_ready``,
 output register and skid buffer, a fan-out of up to 200 pins, so their
 budgets leave the partition a larger part of the cycle.
 
+The flat result of every group in each of the four slots, against these
+budgets, is given in the partition port budget table, which is generated
+from the flat timing of the signed layouts (``make budget-table``).
+
 Top's share
 -----------
 
@@ -47,7 +51,10 @@ levels on extracted parasitics.
      - The top has no ``rx_clk`` registers, so its credit budget counts
        from the clock edge at the die pin. The clock's own port buffer
        (0.3) and the partition's mean ``rx_clk`` insertion (at most 0.9)
-       come before the credit register.
+       come before the credit register. The routed partition publishes a
+       mean of 1.128 ns at the slow corner, which is more than the share
+       assumed. The credit still meets its budget with 1.56 ns of slack
+       in every slot (runs 14).
 
 Budgets
 -------
@@ -223,6 +230,20 @@ synchronizer, with hold cut. The crossings between ``core_clk`` and
 ``rx_clk`` inside the partition are bounded by one period of the capturing
 clock, with hold cut. No clock groups are used, because they would remove
 these bounds.
+
+In the flows' mode the test controls reach the ``rx_clk`` registers too, so
+the top bounds them like a crossing, by one receive period, with hold cut.
+Their input delay counts from the ``core_clk`` arrival at a register near
+the mean, which a bound that ignores clock latency still counts while it
+drops the partition's receive insertion. The bound is therefore about 3 ns
+tighter at the top than its reason says (3.06 ns of arrival at the slow
+corner), and flat timing in that mode finds ``test_mode`` 0.304 ns late at
+the receive resets of ``u_port0`` (runs 14). Adding the mean arrival to the
+bound was tried on a rebuild of the top. The bound then passed, but the
+changed constraint moved the top's clock-tree repair and left the
+transfer-ready inputs of ``u_port0`` and ``u_port1`` 3 ps past their
+budget in func mode, so the signed layouts keep the first bound and the
+miss stays open.
 
 Shift mode
 ----------

@@ -11,15 +11,17 @@ in the interface specification, and the floorplan and clocking in the plan.
 Hand-off
 --------
 
-``make handoff`` collects the views of both levels from the build folder
-into ``build/handoff``, one folder for each level (``HANDOFF_DIR`` moves
-it). You must first take both levels from placement to GDS and the
-partition to its views, with ``make layout-wbm_port`` and
-``make layout-cedar_wbm``, which also write the views. The target stops with the name of every input
-that is missing, and it fails when the pin orders below differ from the
-layouts, so that you never receive notes that describe older pins.
-``make pin-order`` writes them again from the current layouts.
-``SHA256SUMS`` lists every file with its checksum.
+``make handoff RUN_NAME="runs N"`` collects the views of both levels from
+the build folder into ``build/handoff`` (``HANDOFF_DIR`` moves it). The
+layouts must first be built and signed off, which ``make signoff`` does,
+and flat timing must have been run on sign-off's extraction (``make
+flat-modes``). The target stops with the name of every input that is
+missing. It also stops when a level's sign-off result is not a SIGNOFF
+PASS, when any layout or view file differs from the one that sign-off
+recorded, when the flat timing read other parasitics than sign-off's, and
+when the committed pin orders or budget table differ from the ones that it
+generates again from the layouts. You therefore never receive views from
+one run with notes from another.
 
 .. list-table::
    :header-rows: 1
@@ -39,17 +41,26 @@ layouts, so that you never receive notes that describe older pins.
    * - netlist
      - ``wbm_port.v``
      - ``cedar_wbm.v``, with ``wbm_port`` as a cell
-   * - SPEF
-     - ``wbm_port.spef``
-     - ``cedar_wbm.spef``
+   * - SPEF, one per corner
+     - ``wbm_port_slow.spef``, ``wbm_port_typ.spef``, ``wbm_port_fast.spef``
+     - ``cedar_wbm_slow.spef``, ``cedar_wbm_typ.spef``, ``cedar_wbm_fast.spef``
    * - SDC, one per mode
      - ``wbm_port_func.sdc``, ``wbm_port_shift.sdc``
      - ``cedar_wbm_func.sdc``, ``cedar_wbm_shift.sdc``
 
+Beside the two folders stand the pin orders (``pin_order.rst``), the
+partition port budget table (``budget_table.rst``), the IR report of both
+levels (``ir_report.txt``), the one-abstract check (``one_abstract.txt``)
+and, under ``timing/``, the flat timing summary with each mode's report and
+worst setup and hold paths at both corners. ``MANIFEST.txt`` names every
+file, what it is, the run that made it and its commit, and ``SHA256SUMS``
+holds the checksum of each, the manifest included.
+
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32
-V, -40 C, with the memories' -55 C views). The kit's extraction rules hold
-one process corner, so one SPEF of each level serves all three. Each
-level's timing views are written one corner to a session, from its
+V, -40 C, with the memories' -55 C views). The SPEF of each corner comes
+from sign-off's extraction. The kit's extraction rules hold one process
+corner, so the slow and fast files scale its capacitance by 1.12 and 0.88.
+Each level's timing views are written one corner to a session, from its
 constraints without the neighbours' drivers, so that the fast view keeps
 its own clock-to-output.
 
@@ -81,6 +92,17 @@ partition pin by adding the slot's offset (table Slot offsets under Pin
 orders) to the pin's height in the abstract. For example, ``mac_credit`` is
 at 422.52 um in the partition, so ``mac0_credit`` is at 2,331.42 um and
 ``mac3_credit`` at 433.86 um on the die.
+
+``make one-abstract`` shows from the final layouts that the four slots are
+one partition. It reads the top's DEF for the master, orientation and origin
+of ``u_port0`` to ``u_port3`` and checks that the origins share one x and
+step by one pitch. In the top's GDS it finds a single ``wbm_port`` structure,
+referenced four times at those origins, and compares it layer by layer with
+the partition's own GDS. It then checks that the LEF holds one macro whose
+size is the partition's die, and that each corner's Liberty view holds one
+cell with the LEF's pins. The report is part of the hand-off
+(``one_abstract.txt``), and ``make one-abstract-bad`` shows the check
+failing on a slot turned upside down.
 
 The partition has signal pins only on its west edge (the MAC side, 74 pins)
 and its east edge (402 pins), two tracks apart (0.84 um) and on Metal3 and
@@ -160,6 +182,47 @@ edge at the partition's ``rx_clk`` pin. The receive input registers sit on
 a short branch of the tree beside the west pins, which is why the earliest
 ``rx_clk`` figure is well below the mean.
 
+Resets
+------
+
+Each clock domain has its own active-low reset pin, asserted
+asynchronously and released through a two-stage synchronizer of its own
+clock. ``core_rst_n`` enters the top on its north edge and reaches each
+partition raw, on the east edge, so that the partition's own synchronizer
+releases its ``core_clk`` logic. ``rxP_rst_n`` enters on the west edge
+beside ``rxP_clk`` and goes straight to the ``rx_rst_n`` pin of
+``u_portP``. ``ring_rst_n`` stays at the top. A reset of one domain alone
+acts as the interface specification gives in its section Resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What you see at the ports
+   * - ``core_rst_n``
+     - Every exchange, report, grant and release in flight is dropped, the
+       free list is reloaded (``rel_ready`` low for 512 cycles), and each
+       port's MAC gets back the credits of its freed slots once the core
+       side is out of reset.
+   * - ``rxP_rst_n``
+     - Port P's receive side restarts with four credits and flushes its
+       slots. Exchanges keep their state, and the core side closes a
+       landing in progress with one beat that has ``last`` set and ``be``
+       zero. The other ports carry on.
+   * - ``ring_rst_n``
+     - ``ring_out_*`` go idle and a register access in flight is ended
+       without an answer. The core side carries on.
+
+Two receive-reset cases are left open by the interface specification: a
+landing whose last beat is already presented when the flush starts, and the
+cycle from which a receive reset counts on the core side. The testbench
+holds ``bw_ready`` low around every receive reset, so only that use is
+verified.
+
+``test_mode`` holds every internal reset released, and ``scan_en`` selects
+the scan path. Both must be 0 in functional operation. They enter on the
+south edge and reach all four partitions through the spine.
+
 Power
 -----
 
@@ -176,10 +239,43 @@ are the top's supply pins, which you feed. Where they cross a partition's
 TopMetal1 stripes of the same net, the top's grid joins them with vias, so
 each partition is supplied from the top's TopMetal2 only.
 
+Every slot is crossed by 12 of the top's TopMetal2 stripes of each net, so
+each partition is joined to the top's grid in the same way. Do not move the
+partitions off the pitch or change the stripes' pitch, since both views
+assume these joins.
+
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
-figure comes from its sign-off run (``make signoff``). The partition
-measured 0.091% in runs 13, and the top 0.116% in runs 14.
+figure comes from its sign-off run, and ``make ir-report`` (part of the
+hand-off) adds the two for each rail. In runs 13 and 14 the partition's
+worst drop was 0.085% on ``VDD`` and 0.091% on ``VSS``, the top's 0.116%
+and 0.095%, and the sums 0.202% and 0.186% against 3%.
+
+Blockages and keep-outs
+-----------------------
+
+The top blocks its own routing on Metal1 to TopMetal1 over each partition,
+except for 1 um inside the partition's west and east edges, where it
+reaches the pins. Only the top's TopMetal2 supply stripes cross the
+partitions. The partition routes its signals on Metal2 to Metal5 and
+keeps TopMetal1 for its supply stripes. Each memory has a 40 um halo at
+both levels, in which no cell is placed. The channels of 20.16 um between
+the partitions hold no cells of the top, and the top's port buffers stand
+in the 30.24 um strip west of the partitions and in the spine.
+
+Read-return bus
+---------------
+
+The read-return bus belongs to the adapter. It enters on the south edge
+(``rr_in_data`` and ``rr_in_ctl``) and leaves on the north edge
+(``rr_out_*``) two ``core_clk`` cycles later, each bit at the same x where
+it entered. The top holds its two register stages, ``u_read_return.
+u_stage_south`` and ``u_read_return.u_stage_north``, each in a region of
+the spine at about a third and two thirds of the die height (table
+Read-return bus under Pin orders). The stages are clocked by the top's
+``core_clk`` tree and are scan registers of the top's chains. If you own
+the bus, its timing up to the south pins and from the north pins is yours,
+and the top's constraints leave you 4.8 ns of the cycle at each edge.
 
 Budgets and flat timing
 -----------------------
