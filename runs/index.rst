@@ -183,3 +183,13 @@ with. Its rows for both levels come from runs 14.
      - -
      - 0
      - 446,360 um2 of cells
+   * - Two trials against the flows'-mode test-control misses (15)
+     - both
+     - 00d7575, d1c94ad
+     - GDS, timing checks, flat
+     - +0.044 and +1.728 (A), +1.488 (B)
+     - 0
+     - +0.068 and +0.110
+     - -
+     - -
+     - not kept
