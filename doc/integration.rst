@@ -295,4 +295,28 @@ constraints (``FLAT_MODE=flow``), the only one in which ``scan_en`` and
 ``runs/flat_summary.txt``. Sign-off's extraction is read where both levels'
 sign-off folders hold it, else the flows' own; the two are never mixed.
 
+Known limits and open items
+---------------------------
+
+These hold for the released layouts. The release notes give each with its
+figure and run.
+
+- ``scan_en`` and ``test_mode`` are held constant in both of sign-off's
+  modes, so only the flows' mode times them. There they reach ``u_port0``
+  about 0.35 ns past their budget of 45% of the period, and the crossing
+  bound to the receive-clock registers counts the input's reference clock
+  arrival, so ``test_mode`` misses it by 0.304 ns at ``u_port0``. Change
+  both controls only while the clocks are stopped, which is the usual
+  practice for them.
+- ``mac_xrdy_ready`` reaches ``u_port0`` 3 ps before its minimum in the
+  flows' mode, under the flows' own 0.05 ns early input margin. Sign-off's
+  func mode passes it with 0.047 ns.
+- The top is built against the partition's abstract and not against its
+  budgets, so a budget is met by the layout and not by construction. Any
+  rebuild of the top must be followed by flat timing (``make flat-modes``).
+- Two receive-reset cases are left open by the interface specification
+  (section Resets above).
+- The top's grid has no Metal5 straps outside the free-list memories, and
+  the top's logic sits in the spine rather than in the north strip.
+
 .. include:: pin_order.rst

@@ -168,3 +168,8 @@ handoff-manifest-bad:
 	@grep "wbm_port/wbm_port.def is not in the manifest" $(HANDOFF_MANIFEST_BAD_DIR)/stray.log || { \
 	  cat $(HANDOFF_MANIFEST_BAD_DIR)/stray.log; echo "handoff-manifest-bad: no message for the stray file"; exit 1; }
 	@echo "handoff-manifest-bad: the missing and the stray file failed, as they must"
+
+# Every check of the hand-off on its bad input
+.PHONY: handoff-bad
+handoff-bad: pin-order-bad budget-table-bad ir-report-bad one-abstract-bad handoff-manifest-bad
+	@echo "handoff-bad: every hand-off check failed on its bad input, as it must"

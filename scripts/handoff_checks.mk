@@ -26,8 +26,8 @@ ir-report:
 # The report must fail on a partition result without its VSS rail, and on a
 # top result whose VDD drop is above the top's limit
 IR_BAD_DIR = $(HANDOFF_BAD_DIR)/ir_report
+ir-report-bad: RUN_NAME = ir-report-bad
 ir-report-bad:
-	$(call require_run,ir-report-bad)
 	@rm -rf $(IR_BAD_DIR) && mkdir -p $(IR_BAD_DIR)
 	@echo "ir-report-bad: removing drop/VSS from a copy of the partition's report.json"
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); ir = report["checks"]["ir"]; \
