@@ -193,7 +193,8 @@ partition is 0.014 ns worse than in the partition's own run (0.032 against
 
 Sign-off holds ``scan_en`` and ``test_mode`` constant in both of its
 modes, so a third mode, with the flows' constraints, was added to time
-them across the levels (commit fc32b57). It fails 7 of 538 rows:
+them across the levels (commit fc32b57). It fails 7 of its 536 counted
+rows (529 pass):
 
 .. code-block:: text
 

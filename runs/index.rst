@@ -8,7 +8,8 @@ not reached or the figure was not measured in that run.
 
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
-with. Its rows for both levels come from runs 14.
+with. Its rows for both levels come from runs 14, and the release run (runs
+16) matched them.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +194,13 @@ with. Its rows for both levels come from runs 14.
      - -
      - -
      - not kept
+   * - Release 1.0, make signoff from a clean checkout at the release bars (16)
+     - both
+     - d4e0999
+     - GDS, whole sign-off of both levels, flat, hand-off
+     - +0.319 and +1.198 (flat +0.413)
+     - 0
+     - +0.046 and +0.113 (flat +0.032)
+     - -
+     - 0
+     - 446,360 and 216,585 um2 of cells

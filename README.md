@@ -10,40 +10,40 @@ partition, `wbm_port`, hardened once and placed four times.
 
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 
-Both levels have a SIGNOFF PASS on their final layouts: the partition,
-`wbm_port`, in runs 13 and again in runs 14 under the current limits, and
-the top, `cedar_wbm`, in runs 14. Flat timing of both levels on sign-off's
-extraction passes every row in sign-off's two modes, but misses 7 rows in
-the flows' mode, where the test controls are free (runs 14). The whole `make
-signoff` in one run (rebuild from a clean folder, both sign-offs and the
-scripts) has not been run; its parts were run one by one, and what is
-still open is listed under Status.
+Release 1.0 (tag `v1.0`) hands over both levels. Its figures come from
+runs 16: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit d4e0999 into an empty build folder, which rebuilt both levels from
+the RTL, gave each a SIGNOFF PASS at the release bars and then ran the
+project's own scripts. The rebuilt layouts are identical to those of runs
+12, which runs 13 and 14 signed off, and every sign-off figure is equal to
+theirs. Flat timing of both levels passes every row in sign-off's two
+modes, and misses 7 rows in the flows' mode, where the test controls are
+free; these are listed under Status and in the release notes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.319 ns; top +1.198 ns; flat +0.413 ns | runs 13, 4f783f4, and runs 14, 7c5ce90; runs 14, fcfba43; runs 14, 7c7c638 |
-| Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.113 ns; flat +0.032 ns | runs 13; runs 14; runs 14 |
-| Landing of a 2048-byte frame | 280 cycles | 265 | runs 14, fcfba43 |
-| Header to first buffer write | 12 cycles | 8 | runs 14, fcfba43 |
-| Partition port budgets, four slots, three modes | every group | func and shift: all 1,006 flat rows pass; flows' mode: 531 pass, 7 fail (test controls at `u_port0` and `u_port2`, transfer-ready 3 ps early) | runs 14, 7c7c638 and 58967c8 |
-| Skew across partition ports | 300 ps | 225 ps (worst group, `cmd_*` inputs of `u_port0`, flat); top's port registers 61 ps | runs 14, 7c7c638; runs 14, fcfba43 |
-| Partition cells | 16,000 planned (32,000 locked) | 17,181 (16,245 logic cells) | runs 12, 79b6a17 |
-| Top cells | 13,000 planned (26,000 locked) | 6,453 (77,243 at both levels) | runs 14, fcfba43 |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.319 ns; top +1.198 ns; flat +0.413 ns | runs 16, d4e0999 |
+| Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.113 ns; flat +0.032 ns | runs 16, d4e0999 |
+| Landing of a 2048-byte frame | 280 cycles | 265 | runs 16, d4e0999 |
+| Header to first buffer write | 12 cycles | 8 | runs 16, d4e0999 |
+| Partition port budgets, four slots | every group | func and shift: all 1,006 flat rows pass; flows' mode: 529 pass, 7 fail (test controls at `u_port0` and `u_port2`, transfer-ready 3 ps early) | runs 16, d4e0999 |
+| Skew across partition ports | 300 ps | 225 ps (worst group, `cmd_*` inputs of `u_port0`, flat); top's port registers 61 ps | runs 16, d4e0999 |
+| Partition cells | 16,000 planned (32,000 locked) | 17,181 (16,245 logic cells) | runs 16, d4e0999 |
+| Top cells | 13,000 planned (26,000 locked) | 6,453 (6,083 logic cells); 75,177 with four partitions | runs 16, d4e0999 |
 | Partition utilization, cells over core less memories | 52% +- 2 | 52.1% at 2,420.16 x 612.36 um | runs 12, 79b6a17 |
-| Channels between partitions | 30 um at most | 20.16 um | runs 03, 4f373ff |
-| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 14, fcfba43 |
-| Static IR drop per rail | 2.0% partition, 1.0% top | partition 0.091%; top 0.116% | runs 13; runs 14 |
-| DRC and LVS | clean | both levels clean | runs 13; runs 14 |
-| Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 14, fcfba43 |
-| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 13; runs 14 |
+| Channels between partitions | 30 um at most | 20.16 um | runs 16, d4e0999 |
+| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 16, d4e0999 |
+| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.091%, top 0.116%, sum 0.202% (VDD) | runs 16, d4e0999 |
+| Power, typical workload | none | partition 25.0 mW, top 115.3 mW | runs 16, d4e0999 |
+| DRC and LVS | clean | both levels clean (the kit's main rules; the extra rules were clean in runs 13 and 14) | runs 16, d4e0999 |
+| Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 16, d4e0999 |
+| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 16, d4e0999 |
 
-Runs 13 and 14 are the whole sign-off runs behind these figures, both on
-the layouts that runs 12 built after the one RTL change since freeze. The
-flat figures read each level's own sign-off extraction, never the flows'.
-The landing and header figures come from the testbench's workload run; CI
-measures them again on every landing.
+The flat figures read each level's own sign-off extraction, never the
+flows'. The landing and header figures come from the testbench's workload
+run; CI measures them again on every landing.
 
 ## Tools
 
@@ -68,7 +68,9 @@ Debian's `rumur`.
 | `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode (`FLAT_MODE=func`, `shift` or `flow`) or in all three with the summary `runs/flat_summary.txt` |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain at both levels, the four-state reset check, and the minimum metal area of the top's final GDS, each with its bad case |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with the pin orders checked against the layouts |
+| `make handoff RUN_NAME="runs N"` | the hand-off of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, the budget table, flat timing, IR and one-abstract reports and the pin orders, with a manifest; it refuses layouts that differ from the signed ones |
+| `make budget-table`, `make pin-order-check`, `make ir-report`, `make one-abstract`, `make unit-cells` | the generated budget table, the pin orders against the layouts, the IR drop of both levels with their sum per rail, the one-abstract check of the four slots, and the cells per unit |
+| `make handoff-bad` | every hand-off check on a broken input, where each must fail |
 | `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing in three modes, scan shift, the four-state check and the area check; it lists every step that failed |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs sign-off's
@@ -81,8 +83,9 @@ against the 20 minutes that CI aims at.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
-files. A whole sign-off takes about 75 minutes for the partition and 2
-hours for the top on 8 cores, most of it in DRC.
+files. A whole sign-off takes about 55 to 75 minutes for the partition and
+up to 2 hours for the top on 8 cores, most of it in DRC, and the rebuild
+of both levels about 12 minutes.
 
 ## Documents
 
@@ -90,9 +93,14 @@ hours for the top on 8 cores, most of it in DRC.
   clocking and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, registers and behaviour,
   enough to verify from
-- [doc/budgets.rst](doc/budgets.rst): the partition's port budgets
+- [doc/budgets.rst](doc/budgets.rst): the partition's port budgets, and
+  [doc/budget_table.rst](doc/budget_table.rst), the generated flat result of
+  every port group in each slot
 - [doc/integration.rst](doc/integration.rst): the hand-off views, the slots,
-  clocks and supplies, and the west and east pin orders
+  clocks, resets and supplies, keep-outs, known limits, and the pin orders
+  of each slot and of the read-return bus
+- [doc/release_1.0.rst](doc/release_1.0.rst): the release notes of
+  release 1.0
 - [doc/design_review.rst](doc/design_review.rst): the plan's review and
   the test or run that covers each finding
 - [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models
@@ -100,44 +108,68 @@ hours for the top on 8 cores, most of it in DRC.
 
 ## Status
 
-Figures in the table come from the runs and commits named there. Runs 10
-and 11 are the first whole sign-off runs of the partition and the top;
-runs 12 rebuilt both levels after the one RTL change made since freeze;
-runs 13 and 14 are the SIGNOFF PASS of the partition and of the top on
-that rebuild, and runs 14 also holds the flat timing of all three modes.
+Figures in the table come from runs 16 at commit d4e0999, the release run,
+except the partition's utilization, which the plan defines and runs 12
+measured. Runs 10 and 11 are the first whole sign-off runs of the
+partition and the top, runs 12 rebuilt both levels after the one RTL
+change made since freeze, runs 13 and 14 signed that rebuild off, runs 15
+tried two fixes for the flows'-mode misses, and runs 16 is release 1.0.
+The release notes list what was released and every known limit.
 
 Closed:
 
 - Specification, interface specification, integration notes with the pin
-  orders, review table (17 rows, each with its covering run passing) and
-  the two protocol models.
+  orders per slot and the read-return bus, the partition port budgets with
+  their generated table, the review table (17 rows, each with its covering
+  run passing) and the two protocol models.
 - The whole RTL at full size with all 18 memories, frozen at commit
-  9af4a44 with the die and partition outlines in the plan (section Freeze):
-  die 2,770.56 x 2,831.64 um, partition 2,420.16 x 612.36 um. One change
-  was made after freeze, for a failing test (commit cc67f42).
+  9af4a44 with the die and partition outlines in the plan (section Freeze).
+  One change was made after freeze, for a failing test (commit cc67f42).
 - The testbench: eight runs, all passing, with the landing and header
   figures, coverage and mutants above their bars; random and all-ones
   starts pass at gate level.
-- Both levels taken to GDS with their views, and a SIGNOFF PASS of each on
-  its final layout in both modes at the slow, typical and fast corners
-  (partition runs 13, top runs 14). The top's exceptions failure of runs
-  11 came from a constraint file changed while that run was in progress;
-  the bounds were kept and pass.
+- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+  into an empty build folder rebuilt layouts identical to the signed ones
+  and gave both levels a SIGNOFF PASS at the release bars (runs 16).
 - Flat timing of both levels on sign-off's extraction, in func and shift
   mode at the slow and fast corners: every partition port group in all
   four slots within budget, the resets, scan ports, clock insertion, skew,
   setup, hold, recovery and removal, 1,006 rows passing
   (`runs/flat_summary.txt`). Scan shift through every chain at both
   levels, and the four-state reset check.
-- `make signoff`, `make handoff` and the ECO stage on the routed top. A
-  rebuild of both levels from an empty build folder gives layouts
-  identical to the signed ones.
+- The hand-off (`make handoff`), recorded on the release build with its
+  manifest, the one-abstract check of the four slots, the IR report with
+  the sum per rail, and the pin orders checked against the layouts. Each
+  hand-off check fails on its bad input (`make handoff-bad`).
 
 Open:
 
-- The whole `make signoff` has not been run as one run; its rebuild, the
-  two sign-offs and the flat timing were run one by one on the same
-  commits' files.
+- The sign-off command's lock check found no locked limits beside the clean
+  checkout of runs 16 and was not applicable there. `signoff lock` in the
+  project folder at the same commit compared the locked files as equal,
+  and runs 13 and 14 passed the check.
+- At the release bars the kit's extra DRC rules are left out for a design
+  of over 10,000 cells. The extra rules were clean on the same layouts in
+  runs 13 and 14. No run checked metal density.
+- Flat timing in the flows' mode, the only one in which `scan_en` and
+  `test_mode` are free (sign-off holds both constant in every mode), fails
+  7 of 536 rows (listed in `signoff/pending`). At the slow corner
+  `test_mode` reaches the receive-clock reset pins of `u_port0` 0.304 ns
+  past its bound of one receive period, because the bound counts the
+  input's reference clock arrival (3.06 ns) but not the partition's clock
+  insertion, and `scan_en` misses the same bound by 0.103 ns at the
+  receive-clock scan enables of `u_port2`. The group reaches `u_port0` at
+  4.634 ns against its budget of 4.286 ns (45% of the period), through 22
+  buffers on the spine from the south test pins. At the fast corner
+  `mac0_xrdy_ready` is 3 ps early under the flows' own 0.05 ns input
+  margin, which func mode passes. The two fixes tried in runs 15 each
+  moved the layouts and left other budgets a few picoseconds short,
+  because the top is built against the partition's abstract and not its
+  budgets. `make signoff` therefore reports `flat-modes` as failed.
+- In shift mode the flat run has no removal check to time: with the
+  synchronizers bypassed, the only asynchronous checks left are the 20
+  synchronizer stages' recovery from the reset ports, whose hold the
+  constraints cut. That row is reported and not counted.
 - Surviving mutants: in the partition's draw 27 (a burst start beyond 1
   MiB, too long for the run list), 30 and 97 (proved equivalent at the
   ports by a formal comparison of the unit), 111; in the top's draw 98 and
@@ -148,26 +180,6 @@ Open:
   landing whose last beat is already presented when the flush starts, and
   the cycle from which a receive reset counts on the core side. The bench
   holds `bw_ready` low around those resets.
-- Flat timing in the flows' mode, the only one in which `scan_en` and
-  `test_mode` are free (sign-off holds both constant in every mode), fails
-  7 of 538 rows at the top's final layout (runs 14, listed in
-  `signoff/pending`). At the slow corner `test_mode` reaches the
-  receive-clock reset pins of `u_port0` 0.304 ns past its bound of one
-  receive period, because the bound counts the input's 3.3 ns reference
-  latency but not the partition's clock insertion, and `scan_en` misses
-  the same bound by 0.103 ns at the receive-clock scan enables of
-  `u_port2`. The group reaches `u_port0` at
-  4.634 ns against its budget of 4.286 ns (45% of the period), through 22
-  buffers on the spine from the south test pins. At the fast corner
-  `mac0_xrdy_ready` is 3 ps early under the flows' own 0.05 ns input
-  margin, which func mode passes. A fix moves the test controls' budget
-  and bound in both levels' constraints and rebuilds both levels, which
-  did not fit this session. Until then `make signoff-scripts` and `make
-  signoff` report `flat-modes` as failed.
-- In shift mode the flat run has no removal check to time: with the
-  synchronizers bypassed, the only asynchronous checks left are the 20
-  synchronizer stages' recovery from the reset ports, whose hold the
-  constraints cut. That row is reported and not counted.
 - CI takes about 40 minutes against the 20 it aims at; the testbench and
   the mutant draws at both levels take most of it.
 - The top's grid has no Metal5 straps outside the free-list memories, and
