@@ -37,7 +37,7 @@ TOP_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PORT_ABSTRACT)/wbm_port.lef
 
 .PHONY: abstract-wbm_port place-cedar_wbm report-cedar_wbm picture-cedar_wbm
-.PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm eco-cedar_wbm gds-cedar_wbm views-cedar_wbm layout-cedar_wbm
+.PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm eco-cedar_wbm eco-feeds-cedar_wbm gds-cedar_wbm views-cedar_wbm layout-cedar_wbm
 
 # Remake the placed abstract whenever the partition is placed again
 $(PLACED_ABSTRACT)/wbm_port.lef: $(wildcard $(PORT_PLACED) $(PORT_PLACED_SDC))
@@ -132,7 +132,23 @@ eco-cedar_wbm:
 	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco.tcl \
 	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log; exit 1; }
 	@grep -A1 "^eco:\|FLW-0990" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-feeds-cedar_wbm
+
+# Give each partition's test controls a buffer chain of their own, and delay
+# the one transfer-ready input that reaches its partition too early
+ECO_SHIFT_DISTANCE ?= -100
+eco-feeds-cedar_wbm:
+	@test -s $(TOP_RESULTS)/5_4_eco.odb || { echo "eco-feeds-cedar_wbm: no hold-repaired database, run make eco-cedar_wbm"; exit 1; }
+	@echo "eco-feeds-cedar_wbm: from $(TOP_RESULTS)/5_4_eco.odb"
+	ECO_ODB_IN=$(TOP_RESULTS)/5_4_eco.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_5_feeds.odb ECO_LAYERS=Metal2-TopMetal1 \
+	  ECO_FEED_CELL=sg13g2_buf_8 ECO_FEED_PITCH=350 ECO_FEED_OFFSET=10 ECO_FEED_PORTS="scan_en test_mode" \
+	  ECO_FEED_SLOTS="u_port0 u_port1 u_port2 u_port3" \
+	  ECO_SHIFT_PINS="u_port0/mac_xrdy_ready" ECO_SHIFT_DISTANCE=$(ECO_SHIFT_DISTANCE) \
+	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPORT_DIR=$(TOP_FLOW)/reports/ihp-sg13g2/cedar_wbm/base \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco_feeds.tcl \
+	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log; exit 1; }
+	@grep "^eco feeds: [^ ]*/\|FLW-0991" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log
+	cp $(TOP_RESULTS)/5_5_feeds.odb $(TOP_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and GDS with the partitions and
 # memories merged, and draw the top
