@@ -237,13 +237,12 @@ Their input delay counts from the ``core_clk`` arrival at a register near
 the mean, which a bound that ignores clock latency still counts while it
 drops the partition's receive insertion. The bound is therefore about 3 ns
 tighter at the top than its reason says (3.06 ns of arrival at the slow
-corner), and flat timing in that mode finds ``test_mode`` 0.304 ns late at
-the receive resets of ``u_port0`` (runs 14). Adding the mean arrival to the
-bound was tried on a rebuild of the top. The bound then passed, but the
-changed constraint moved the top's clock-tree repair and left the
-transfer-ready inputs of ``u_port0`` and ``u_port1`` 3 ps past their
-budget in func mode, so the signed layouts keep the first bound and the
-miss stays open.
+corner). The top's flow buffered each control as one tree for the whole
+die, and that tree reached ``u_port0`` past both the bound and the budget
+(runs 14). Each partition's controls therefore come on a chain of their own
+from the south test pins, built by an ECO stage on the routed top, and the
+bound stays as it is. Flat timing then meets it with 0.668 ns to spare and
+the budget with 0.739 ns at ``u_port0`` (runs 17).
 
 Shift mode
 ----------

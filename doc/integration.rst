@@ -303,15 +303,17 @@ These hold for the released layouts. The release notes give each with its
 figure and run.
 
 - ``scan_en`` and ``test_mode`` are held constant in both of sign-off's
-  modes, so only the flows' mode times them. There they reach ``u_port0``
-  about 0.35 ns past their budget of 45% of the period, and the crossing
-  bound to the receive-clock registers counts the input's reference clock
-  arrival, so ``test_mode`` misses it by 0.304 ns at ``u_port0``. Change
-  both controls only while the clocks are stopped, which is the usual
-  practice for them.
-- ``mac_xrdy_ready`` reaches ``u_port0`` 3 ps before its minimum in the
-  flows' mode, under the flows' own 0.05 ns early input margin. Sign-off's
-  func mode passes it with 0.047 ns.
+  modes, so only the flows' mode times them. Each partition's controls come
+  on a ``buf_8`` chain of their own from the south test pins, which an ECO
+  stage adds to the routed top (``make eco-feeds-cedar_wbm``). A rebuilt
+  top that skips the stage misses their budget at ``u_port0``. Change both
+  controls only while the clocks are stopped, which is the usual practice
+  for them.
+- The same stage moves the input buffer of ``mac0_xrdy_ready`` 100 um from
+  ``u_port0``'s pin, which gives the input 0.013 ns above its minimum under
+  the flows' early input margin and leaves 0.031 ns of its budget at the
+  slow corner (runs 17). Keep the wire between that buffer and the pin if
+  the west edge is changed.
 - The top is built against the partition's abstract and not against its
   budgets, so a budget is met by the layout and not by construction. Any
   rebuild of the top must be followed by flat timing (``make flat-modes``).

@@ -133,3 +133,7 @@ the pin orders, a damaged figure and a missing corner for the budget table,
 a missing rail and a drop above the limit for the IR report, a slot turned
 upside down for the one-abstract check, and a missing and a stray file for
 the manifest.
+
+Release 1.0 was not tagged at this commit. The 7 flows'-mode rows were
+fixed first by an ECO stage on the top (runs 17), and the release run was
+made again on the fixed layouts (runs 18).

@@ -194,7 +194,7 @@ with. Its rows for both levels come from runs 14, and the release run (runs
      - -
      - -
      - not kept
-   * - Release 1.0, make signoff from a clean checkout at the release bars (16)
+   * - First release run, make signoff from a clean checkout at the release bars, not tagged (16)
      - both
      - d4e0999
      - GDS, whole sign-off of both levels, flat, hand-off
@@ -204,3 +204,13 @@ with. Its rows for both levels come from runs 14, and the release run (runs
      - -
      - 0
      - 446,360 and 216,585 um2 of cells
+   * - Test-control feeds and the transfer-ready input by ECO on the routed top, three variants (17)
+     - ``cedar_wbm``
+     - 6f26baa, 3aeaad6
+     - GDS, timing checks, flat
+     - +1.194 (flat +0.413)
+     - 0
+     - +0.113 (flat +0.032)
+     - -
+     - -
+     - 217,550 um2 of cells

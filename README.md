@@ -64,7 +64,7 @@ Debian's `rumur`.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place-wbm_port`, `make place-cedar_wbm` | layout of each level through placement |
-| `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; the top's hold ECO stage (`make eco-cedar_wbm`) runs on its routed database |
+| `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; on the top's routed database the hold ECO stage (`make eco-cedar_wbm`) runs, then the stage that gives each partition's test controls a chain of their own (`make eco-feeds-cedar_wbm`) |
 | `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode (`FLAT_MODE=func`, `shift` or `flow`) or in all three with the summary `runs/flat_summary.txt` |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain at both levels, the four-state reset check, and the minimum metal area of the top's final GDS, each with its bad case |
