@@ -100,7 +100,7 @@ step by one pitch. In the top's GDS it finds a single ``wbm_port`` structure,
 referenced four times at those origins, and compares it layer by layer with
 the partition's own GDS. It then checks that the LEF holds one macro whose
 size is the partition's die, and that each corner's Liberty view holds one
-cell with the LEF's pins. On the release layouts (runs 16) all 29 of its
+cell with the LEF's pins. On the release layouts (runs 18) all 29 of its
 checks passed, with the four origins 632.52 um apart. The report is part
 of the hand-off (``one_abstract.txt``), and ``make one-abstract-bad`` shows
 the check failing on a slot turned upside down.
@@ -248,7 +248,7 @@ assume these joins.
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
 figure comes from its sign-off run, and ``make ir-report`` (part of the
-hand-off) adds the two for each rail. In runs 16, as in runs 13 and 14,
+hand-off) adds the two for each rail. In runs 18, as in runs 13, 14 and 16,
 the partition's worst drop was 0.085% on ``VDD`` and 0.091% on ``VSS``, the top's 0.116%
 and 0.095%, and the sums 0.202% and 0.186% against 3%.
 

@@ -12,10 +12,12 @@ What is released
 - The RTL of both levels with their 18 memories, frozen at commit 9af4a44,
   with the one change made since then (commit cc67f42), and the testbench.
 - The constraints, floorplans and layout scripts of both levels, from which
-  ``make signoff`` builds the layouts.
-- The layouts of both levels as runs 16 built them, from a clean checkout
-  of commit d4e0999 into an empty build folder. They are identical to the
-  layouts of runs 12, which runs 13 and 14 signed off.
+  ``make signoff`` builds the layouts, including the two ECO stages on the
+  routed top: hold repair, and the feeds that give each partition's test
+  controls a buffer chain of their own.
+- The layouts of both levels as runs 18 built them, from a clean checkout
+  of commit 3aeaad6 into an empty build folder. The partition's layout is
+  identical to that of runs 12, which runs 13 signed off first.
 - The hand-off views that ``make handoff`` collects from that build, with
   their manifest (integration notes, section Hand-off).
 - The specification, the interface specification, the partition port
@@ -23,15 +25,17 @@ What is released
   orders, the review table and the protocol models.
 
 The sign-off inputs of ``v1.0`` (RTL, testbench, constraints, layout
-scripts, sign-off configurations and limits) are those of commit d4e0999.
-The commits after it add the generated tables and summaries of runs 16,
-the run records and these notes.
+scripts, sign-off configurations and limits) are those of commit 3aeaad6.
+The commits after it add the generated tables and summaries of runs 18,
+the run records, the sign-off record and these notes.
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels from the RTL
-and signed each off at the release bars (runs 16):
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels from the RTL,
+signed each off at the release bars and ran the project's scripts, and
+every step passed (runs 18). The design is therefore signed off as the
+requirements define it.
 
 .. list-table::
    :header-rows: 1
@@ -42,18 +46,21 @@ and signed each off at the release bars (runs 16):
      - Not applicable
    * - ``wbm_port``
      - SIGNOFF PASS, release
-     - 29 passed
-     - lock, frozen, rebuilt, levels, faults
+     - 30 passed
+     - frozen, rebuilt, levels, faults
    * - ``cedar_wbm``
      - SIGNOFF PASS, release
-     - 30 passed
-     - lock, frozen, rebuilt, faults
+     - 31 passed
+     - frozen, rebuilt, faults
+
+The project's scripts passed flat timing in three modes (1,542 rows),
+scan shift through every chain at both levels, the four-state reset check
+(210 cases) and the minimum-area check of the top's GDS.
 
 Figures
 -------
 
-Every figure below comes from runs 16 at commit d4e0999. The sign-off
-figures equal those of runs 13 and 14 on the same layouts.
+Every figure below comes from runs 18 at commit 3aeaad6.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +70,7 @@ figures equal those of runs 13 and 14 on the same layouts.
      - Measured
    * - Setup slack, slow corner with 5% OCV
      - 0 ns at 9.524 ns
-     - partition +0.319 ns, top +1.198 ns, flat +0.413 ns
+     - partition +0.319 ns, top +1.194 ns, flat +0.413 ns
    * - Hold slack, fast corner
      - 0 ns
      - partition +0.046 ns, top +0.113 ns, flat +0.032 ns
@@ -73,12 +80,12 @@ figures equal those of runs 13 and 14 on the same layouts.
    * - Header to first buffer write
      - 12 cycles
      - 8 cycles
-   * - Partition port budgets, func and shift, four slots
+   * - Partition port budgets, four slots
      - every group
-     - 1,006 of 1,006 flat rows pass
+     - 1,542 of 1,542 flat rows pass in func, shift and the flows' mode
    * - Skew across partition ports
      - 300 ps
-     - 225 ps flat (``cmd_*`` inputs of ``u_port0``)
+     - 226 ps flat (``cmd_*`` inputs of ``u_port0``)
    * - Static IR drop per rail
      - 2.0% partition, 1.0% top, 3% summed
      - 0.085% and 0.091% partition, 0.116% and 0.095% top, sums 0.202%
@@ -105,26 +112,18 @@ figures equal those of runs 13 and 14 on the same layouts.
 Known limits and listed misses
 ------------------------------
 
-- Flat timing in the flows' mode, the only mode in which ``scan_en`` and
-  ``test_mode`` are free, fails 7 of 536 rows (``signoff/pending``). The
-  test controls reach ``u_port0`` at 4.634 ns against their budget of
-  4.286 ns. ``test_mode`` misses the crossing bound of one receive period
-  at the receive resets of ``u_port0`` by 0.304 ns and ``scan_en`` at the
-  receive scan enables of ``u_port2`` by 0.103 ns, because that bound
-  counts the input's reference clock arrival of 3.06 ns. ``mac0_xrdy_ready``
-  arrives 3 ps before its minimum under the flows' own 0.05 ns early
-  margin, which func mode passes. The two fixes tried in runs 15 moved
-  other budgets a few picoseconds short and were not kept. ``make signoff``
-  reports ``flat-modes`` as failed for these rows.
 - Sign-off holds ``scan_en`` and ``test_mode`` constant in both of its
-  modes, so it times neither control. Change them only while the clocks
-  are stopped.
-- The lock check was not applicable in the release run, whose clean
-  checkout stood outside the project folder. ``signoff lock`` at the same
-  commit in the project folder passed, as did the check in runs 13 and 14.
+  modes, so only the project's flat timing in the flows' mode times them.
+  Change them only while the clocks are stopped.
+- The test controls meet their budgets because of the feed stage on the
+  routed top. A rebuild that leaves the stage out misses them at
+  ``u_port0`` (runs 16). The transfer-ready input of ``u_port0`` keeps
+  0.013 ns above its minimum in the flows' mode and 0.031 ns of its budget
+  at the slow corner.
 - At the release bars DRC leaves out the kit's extra rules for a design of
-  over 10,000 cells. They were clean on the same layouts in runs 13 and 14.
-  No run checked metal density.
+  over 10,000 cells. The sign-off run that wrote the record after the
+  release ran them on the same layouts (runs 18). No run checked metal
+  density.
 - Surviving mutants that no test catches: 27, 30, 97 and 111 in the
   partition's draw, and 98 and 107 in the top's. 30 and 97 were shown
   equivalent at the ports by a formal comparison of the unit, and 98, 107
@@ -139,14 +138,14 @@ Known limits and listed misses
   budgets, so a rebuild of the top must be followed by flat timing.
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than the north strip.
-- CI takes about 40 minutes against its aim of 20.
+- CI takes about 41 minutes against its aim of 20.
 
 Reproducing the release
 -----------------------
 
-From a clean checkout of ``v1.0`` with an empty build folder, ``make
-signoff SIGNOFF_FLAGS=--release`` rebuilds both levels, signs both off at
-the release bars, runs the project's scripts and lists every step that
-failed, which for this release is ``flat-modes``. ``make handoff
-RUN_NAME="runs 16"`` then collects the hand-off views. The tools that the
+From a clean checkout of ``v1.0`` beside the locked limits, with an empty
+build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds both
+levels, signs both off at the release bars, runs the project's scripts and
+ends with ``signoff: every level and script passed``. ``make handoff
+RUN_NAME="runs 18"`` then collects the hand-off views. The tools that the
 machine needs are listed in the README.

@@ -99,7 +99,7 @@ checks of the top passed on the first variant.
      - +0.113
    * - Top cell area, wire length
      - 216,585 um2, 2,328,480 um
-     - 217,550 um2, 2,340,200 um
+     - 217,545 um2, 2,340,343 um
 
 The stage was committed at 3aeaad6 with the 100 um move, and the release
 run that followed (runs 18) rebuilt and signed off both levels with it.

@@ -213,4 +213,14 @@ with. Its rows for both levels come from runs 14, and the release run (runs
      - +0.113 (flat +0.032)
      - -
      - -
-     - 217,550 um2 of cells
+     - 217,545 um2 of cells
+   * - Release 1.0, make signoff from a clean checkout at the release bars (18)
+     - both
+     - 3aeaad6
+     - GDS, whole sign-off of both levels, flat in three modes, hand-off
+     - +0.319 and +1.194 (flat +0.413)
+     - 0
+     - +0.046 and +0.113 (flat +0.032)
+     - -
+     - 0
+     - 446,360 and 217,545 um2 of cells

@@ -10,36 +10,33 @@ partition, `wbm_port`, hardened once and placed four times.
 
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 
-Release 1.0 (tag `v1.0`) hands over both levels. Its figures come from
-runs 16: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit d4e0999 into an empty build folder, which rebuilt both levels from
-the RTL, gave each a SIGNOFF PASS at the release bars and then ran the
-project's own scripts. The rebuilt layouts are identical to those of runs
-12, which runs 13 and 14 signed off, and every sign-off figure is equal to
-theirs. Flat timing of both levels passes every row in sign-off's two
-modes, and misses 7 rows in the flows' mode, where the test controls are
-free; these are listed under Status and in the release notes.
+Release 1.0 (tag `v1.0`) hands over both levels, signed off. Its figures
+come from runs 18: `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 3aeaad6 into an empty build folder, which rebuilt both
+levels from the RTL, gave each a SIGNOFF PASS at the release bars and
+passed every one of the project's own scripts, flat timing of both levels
+in all three modes included.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.319 ns; top +1.198 ns; flat +0.413 ns | runs 16, d4e0999 |
-| Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.113 ns; flat +0.032 ns | runs 16, d4e0999 |
-| Landing of a 2048-byte frame | 280 cycles | 265 | runs 16, d4e0999 |
-| Header to first buffer write | 12 cycles | 8 | runs 16, d4e0999 |
-| Partition port budgets, four slots | every group | func and shift: all 1,006 flat rows pass; flows' mode: 529 pass, 7 fail (test controls at `u_port0` and `u_port2`, transfer-ready 3 ps early) | runs 16, d4e0999 |
-| Skew across partition ports | 300 ps | 225 ps (worst group, `cmd_*` inputs of `u_port0`, flat); top's port registers 61 ps | runs 16, d4e0999 |
-| Partition cells | 16,000 planned (32,000 locked) | 17,181 (16,245 logic cells) | runs 16, d4e0999 |
-| Top cells | 13,000 planned (26,000 locked) | 6,453 (6,083 logic cells); 75,177 with four partitions | runs 16, d4e0999 |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.319 ns; top +1.194 ns; flat +0.413 ns | runs 18, 3aeaad6 |
+| Hold, fast corner | slack >= 0 | partition +0.046 ns; top +0.113 ns; flat +0.032 ns | runs 18, 3aeaad6 |
+| Landing of a 2048-byte frame | 280 cycles | 265 | runs 18, 3aeaad6 |
+| Header to first buffer write | 12 cycles | 8 | runs 18, 3aeaad6 |
+| Partition port budgets, four slots | every group | all 1,542 flat rows pass in func, shift and the flows' mode | runs 18, 3aeaad6 |
+| Skew across partition ports | 300 ps | 226 ps (worst group, `cmd_*` inputs of `u_port0`, flat); top's port registers 61 ps | runs 18, 3aeaad6 |
+| Partition cells | 16,000 planned (32,000 locked) | 17,181 (16,245 logic cells) | runs 18, 3aeaad6 |
+| Top cells | 13,000 planned (26,000 locked) | 6,453 (6,083 logic cells); 75,177 with four partitions | runs 18, 3aeaad6 |
 | Partition utilization, cells over core less memories | 52% +- 2 | 52.1% at 2,420.16 x 612.36 um | runs 12, 79b6a17 |
-| Channels between partitions | 30 um at most | 20.16 um | runs 16, d4e0999 |
-| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 16, d4e0999 |
-| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.091%, top 0.116%, sum 0.202% (VDD) | runs 16, d4e0999 |
-| Power, typical workload | none | partition 25.0 mW, top 115.3 mW | runs 16, d4e0999 |
-| DRC and LVS | clean | both levels clean (the kit's main rules; the extra rules were clean in runs 13 and 14) | runs 16, d4e0999 |
-| Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 16, d4e0999 |
-| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 16, d4e0999 |
+| Channels between partitions | 30 um at most | 20.16 um | runs 18, 3aeaad6 |
+| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 18, 3aeaad6 |
+| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.091%, top 0.116%, sum 0.202% (VDD) | runs 18, 3aeaad6 |
+| Power, typical workload | none | partition 25.0 mW, top 115.3 mW | runs 18, 3aeaad6 |
+| DRC and LVS | clean | both levels clean (the kit's main rules at the release bars, and its extra rules in the record run that followed) | runs 18, 3aeaad6 |
+| Line and branch coverage | 90% | 99.1% and 98.8% (all RTL, top run) | runs 18, 3aeaad6 |
+| Mutants caught | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 18, 3aeaad6 |
 
 The flat figures read each level's own sign-off extraction, never the
 flows'. The landing and header figures come from the testbench's workload
@@ -78,14 +75,16 @@ lock, design, bench, coverage and mutants checks at both levels, synthesis
 and placement of the partition with its constraint, supply and floorplan
 rule checks, equivalence of the placed netlist with the RTL, the early
 sign-off of both levels, and the floorplan rule check on a bad floorplan.
-A local run took 39.5 minutes on a machine shared with a sign-off run,
-against the 20 minutes that CI aims at.
+A local run of `.ci/run` with an empty HOME took 41 minutes on an
+otherwise idle machine at commit 6f26baa, against the 20 minutes that CI
+aims at.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
-files. A whole sign-off takes about 55 to 75 minutes for the partition and
-up to 2 hours for the top on 8 cores, most of it in DRC, and the rebuild
-of both levels about 12 minutes.
+files. A whole `make signoff` at the release bars took 68 minutes with 12
+sign-off threads (runs 18): 4 for the rebuild of both levels, 26 and 27
+for the two sign-offs and 10 for the project's scripts. Without
+`--release` the kit's extra DRC rules run too, and take longer.
 
 ## Documents
 
@@ -108,13 +107,15 @@ of both levels about 12 minutes.
 
 ## Status
 
-Figures in the table come from runs 16 at commit d4e0999, the release run,
+Figures in the table come from runs 18 at commit 3aeaad6, the release run,
 except the partition's utilization, which the plan defines and runs 12
 measured. Runs 10 and 11 are the first whole sign-off runs of the
 partition and the top, runs 12 rebuilt both levels after the one RTL
 change made since freeze, runs 13 and 14 signed that rebuild off, runs 15
-tried two fixes for the flows'-mode misses, and runs 16 is release 1.0.
-The release notes list what was released and every known limit.
+tried two fixes for the flows'-mode misses, runs 16 was a first release
+run with those misses open, runs 17 fixed them by an ECO stage on the
+routed top, and runs 18 is release 1.0. The release notes list what was
+released and every known limit.
 
 Closed:
 
@@ -128,15 +129,16 @@ Closed:
 - The testbench: eight runs, all passing, with the landing and header
   figures, coverage and mutants above their bars; random and all-ones
   starts pass at gate level.
-- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-  into an empty build folder rebuilt layouts identical to the signed ones
-  and gave both levels a SIGNOFF PASS at the release bars (runs 16).
-- Flat timing of both levels on sign-off's extraction, in func and shift
-  mode at the slow and fast corners: every partition port group in all
-  four slots within budget, the resets, scan ports, clock insertion, skew,
-  setup, hold, recovery and removal, 1,006 rows passing
-  (`runs/flat_summary.txt`). Scan shift through every chain at both
-  levels, and the four-state reset check.
+- Release 1.0, signed off: `make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout into an empty build folder gave both levels a SIGNOFF PASS
+  at the release bars, the lock check included, and passed every project
+  script (runs 18).
+- Flat timing of both levels on sign-off's extraction, in func, shift and
+  the flows' mode at the slow and fast corners: every partition port group
+  in all four slots within budget, the test controls included, the resets,
+  scan ports, clock insertion, skew, setup, hold, recovery and removal,
+  1,542 rows passing (`runs/flat_summary.txt`). Scan shift through every
+  chain at both levels, and the four-state reset check.
 - The hand-off (`make handoff`), recorded on the release build with its
   manifest, the one-abstract check of the four slots, the IR report with
   the sum per rail, and the pin orders checked against the layouts. Each
@@ -144,28 +146,8 @@ Closed:
 
 Open:
 
-- The sign-off command's lock check found no locked limits beside the clean
-  checkout of runs 16 and was not applicable there. `signoff lock` in the
-  project folder at the same commit compared the locked files as equal,
-  and runs 13 and 14 passed the check.
 - At the release bars the kit's extra DRC rules are left out for a design
-  of over 10,000 cells. The extra rules were clean on the same layouts in
-  runs 13 and 14. No run checked metal density.
-- Flat timing in the flows' mode, the only one in which `scan_en` and
-  `test_mode` are free (sign-off holds both constant in every mode), fails
-  7 of 536 rows (listed in `signoff/pending`). At the slow corner
-  `test_mode` reaches the receive-clock reset pins of `u_port0` 0.304 ns
-  past its bound of one receive period, because the bound counts the
-  input's reference clock arrival (3.06 ns) but not the partition's clock
-  insertion, and `scan_en` misses the same bound by 0.103 ns at the
-  receive-clock scan enables of `u_port2`. The group reaches `u_port0` at
-  4.634 ns against its budget of 4.286 ns (45% of the period), through 22
-  buffers on the spine from the south test pins. At the fast corner
-  `mac0_xrdy_ready` is 3 ps early under the flows' own 0.05 ns input
-  margin, which func mode passes. The two fixes tried in runs 15 each
-  moved the layouts and left other budgets a few picoseconds short,
-  because the top is built against the partition's abstract and not its
-  budgets. `make signoff` therefore reports `flat-modes` as failed.
+  of over 10,000 cells, and no run checked metal density.
 - In shift mode the flat run has no removal check to time: with the
   synchronizers bypassed, the only asynchronous checks left are the 20
   synchronizer stages' recovery from the reset ports, whose hold the
@@ -180,7 +162,10 @@ Open:
   landing whose last beat is already presented when the flush starts, and
   the cycle from which a receive reset counts on the core side. The bench
   holds `bw_ready` low around those resets.
-- CI takes about 40 minutes against the 20 it aims at; the testbench and
+- The top is built against the partition's abstract, not its budgets. The
+  test controls meet theirs through the feed stage on the routed top, and
+  a rebuild of the top must be followed by flat timing.
+- CI takes about 41 minutes against the 20 it aims at; the testbench and
   the mutant draws at both levels take most of it.
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than the north strip, because
