@@ -112,10 +112,22 @@ and exited 0.
    VDD     0.0854    0.1163    0.2017     2.421       3.0  PASS
    VSS     0.0911    0.0952    0.1862     2.235       3.0  PASS
 
-Not checked
------------
+Record
+------
 
-The kit's extra DRC rules are left out at the release bars; they were
-clean on the partition's GDS and on the top's GDS before the ECO in runs
-13 and 14, and were not run on the top after the ECO. No run checked
-metal density.
+The release bars leave the kit's extra DRC rules out, and a release run may
+not write the record. A whole sign-off of the top with ``--record`` on the
+same build followed (``signoff run signoff/cedar_wbm.toml --record -j 12``,
+78 minutes, 70 of them in DRC). It gave SIGNOFF PASS with 30 checks, the
+extra rules included, and its figures equal those of the release run. It
+rewrote the top's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4186 s
+           note: black boxes, not checked inside: wbm_port (passed in build/signoff/wbm_port/report.json)
+           note: density was not checked
+   SIGNOFF PASS cedar_wbm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The partition's extra rules were clean on the same partition GDS in runs
+13. No run checked metal density.

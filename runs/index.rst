@@ -8,8 +8,9 @@ not reached or the figure was not measured in that run.
 
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
-with. Its rows for both levels come from runs 14, and the release run (runs
-16) matched them.
+with. The partition's rows come from runs 14, which every later run of
+the partition matched. The top's rows come from the sign-off run with
+``--record`` that followed the release run of runs 18 on the same layouts.
 
 .. list-table::
    :header-rows: 1

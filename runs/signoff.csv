@@ -2,19 +2,19 @@ name,figure,value
 cedar_wbm,bench_cycles,18398
 cedar_wbm,bench_header_cycles,8
 cedar_wbm,bench_land_cycles,265
-cedar_wbm,cell_area_um2,216585
+cedar_wbm,cell_area_um2,217545
 cedar_wbm,core_area_um2,7.72461e+06
 cedar_wbm,die_area_um2,7.84523e+06
 cedar_wbm,excepted_endpoints,424
 cedar_wbm,exceptions,12
-cedar_wbm,hold_slack_ns,0.113468
+cedar_wbm,hold_slack_ns,0.113469
 cedar_wbm,max_delays_ns,108.936
 cedar_wbm,period_ns,9.524
-cedar_wbm,power_mw,115.313
-cedar_wbm,setup_slack_ns,1.19825
+cedar_wbm,power_mw,115.325
+cedar_wbm,setup_slack_ns,1.19392
 cedar_wbm,synth_cells,6453
 cedar_wbm,timed_endpoints,10266
-cedar_wbm,wire_length_um,2.32848e+06
+cedar_wbm,wire_length_um,2.34034e+06
 wbm_port,bench_cycles,18398
 wbm_port,bench_header_cycles,8
 wbm_port,bench_land_cycles,265

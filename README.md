@@ -146,8 +146,10 @@ Closed:
 
 Open:
 
-- At the release bars the kit's extra DRC rules are left out for a design
-  of over 10,000 cells, and no run checked metal density.
+- No run checked metal density. At the release bars sign-off also leaves
+  the kit's extra DRC rules out for a design of over 10,000 cells; the
+  record run that followed ran them clean on the top's released GDS, and
+  runs 13 on the partition's.
 - In shift mode the flat run has no removal check to time: with the
   synchronizers bypassed, the only asynchronous checks left are the 20
   synchronizer stages' recovery from the reset ports, whose hold the
