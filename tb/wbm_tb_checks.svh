@@ -302,49 +302,103 @@
   // One request and its response; status -1 when none comes
   // Drive on falling edges, because in one of the simulators a task that drives right after a
   // rising edge races the design. With at_once set, the header goes out at once, for a caller
-  // that is already on a falling edge.
+  // that is already on a falling edge. One driver process below carries out every request, so
+  // that its timing code exists once and callers only queue and wait.
+  int ring_job_op[$];
+  int ring_job_addr[$];
+  bit [31:0] ring_job_wdata[$];
+  int ring_job_wait[$];
+  bit ring_job_at_once[$];
+  int ring_job_attempts[$];
+  int ring_jobs_given;
+  int ring_jobs_done;
+  int ring_job_status;
+  bit [31:0] ring_job_rdata;
+  event ring_job_queued;
+  event ring_job_finished;
+
   task automatic ring_request(input int op, input int addr, input bit [31:0] wdata,
                               output int status, output bit [31:0] rdata,
-                              input int wait_cycles = 200, input bit at_once = 0);
-    bit [31:0] header;
-    ring_resp_header.delete();
-    ring_resp_data.delete();
-    ring_waiting = 1;
-    if (!at_once)
-      @(negedge ring_clk);
-    ring_in_valid = 1;
-    ring_in_sop = 1;
-    ring_in_data = {4'(op), 4'h0, NODE, 16'(addr)};
-    @(negedge ring_clk);
-    ring_in_sop = 0;
-    ring_in_data = (op == 2) ? wdata : rand32();
-    @(negedge ring_clk);
-    ring_in_valid = 0;
-    ring_in_data = rand32();
-    status = -1;
-    rdata = 0;
-    for (int i = 0; i < wait_cycles && ring_resp_header.size() == 0; i++)
-      @(posedge ring_clk);
-    ring_waiting = 0;
-    if (ring_resp_header.size() == 0)
-      return;
-    header = ring_resp_header.pop_front();
-    rdata = ring_resp_data.pop_front();
-    status = int'(header[27:24]);
-    if (header[31:28] != 4'(op + 8) || header[23:16] != NODE || header[15:0] != 16'(addr))
-      model.fail($sformatf("ring response %08h to op %0d addr %04h", header, op, addr));
-    if (status > 2)
-      model.fail($sformatf("ring response status %0d", status));
+                              input int wait_cycles = 200, input bit at_once = 0,
+                              input int attempts = 1);
+    int ticket;
+    ring_job_attempts.push_back(attempts);
+    ring_job_op.push_back(op);
+    ring_job_addr.push_back(addr);
+    ring_job_wdata.push_back(wdata);
+    ring_job_wait.push_back(wait_cycles);
+    ring_job_at_once.push_back(at_once);
+    ring_jobs_given++;
+    ticket = ring_jobs_given;
+    -> ring_job_queued;
+    while (ring_jobs_done < ticket)
+      @(ring_job_finished);
+    status = ring_job_status;
+    rdata = ring_job_rdata;
   endtask
+
+  initial begin
+    int op;
+    int addr;
+    bit [31:0] wdata;
+    int wait_cycles;
+    bit at_once;
+    int attempts;
+    bit [31:0] header;
+    ring_jobs_given = 0;
+    ring_jobs_done = 0;
+    forever begin
+      while (ring_job_op.size() == 0)
+        @(ring_job_queued);
+      op = ring_job_op.pop_front();
+      addr = ring_job_addr.pop_front();
+      wdata = ring_job_wdata.pop_front();
+      wait_cycles = ring_job_wait.pop_front();
+      at_once = ring_job_at_once.pop_front();
+      attempts = ring_job_attempts.pop_front();
+
+      // retry while the node answers busy, if the caller asked for it
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        ring_resp_header.delete();
+        ring_resp_data.delete();
+        ring_waiting = 1;
+        if (!at_once)
+          @(negedge ring_clk);
+        ring_in_valid = 1;
+        ring_in_sop = 1;
+        ring_in_data = {4'(op), 4'h0, NODE, 16'(addr)};
+        @(negedge ring_clk);
+        ring_in_sop = 0;
+        ring_in_data = (op == 2) ? wdata : rand32();
+        @(negedge ring_clk);
+        ring_in_valid = 0;
+        ring_in_data = rand32();
+        ring_job_status = -1;
+        ring_job_rdata = 0;
+        for (int i = 0; i < wait_cycles && ring_resp_header.size() == 0; i++)
+          @(posedge ring_clk);
+        ring_waiting = 0;
+        if (ring_resp_header.size() > 0) begin
+          header = ring_resp_header.pop_front();
+          ring_job_rdata = ring_resp_data.pop_front();
+          ring_job_status = int'(header[27:24]);
+          if (header[31:28] != 4'(op + 8) || header[23:16] != NODE || header[15:0] != 16'(addr))
+            model.fail($sformatf("ring response %08h to op %0d addr %04h", header, op, addr));
+          if (ring_job_status > 2)
+            model.fail($sformatf("ring response status %0d", ring_job_status));
+        end
+        if (ring_job_status != 2)
+          break;
+      end
+      ring_jobs_done++;
+      -> ring_job_finished;
+    end
+  end
 
   // Access that retries while the node answers busy
   task automatic ring_access(input int op, input int addr, input bit [31:0] wdata,
                              output int status, output bit [31:0] rdata);
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      ring_request(op, addr, wdata, status, rdata);
-      if (status != 2)
-        return;
-    end
+    ring_request(op, addr, wdata, status, rdata, 200, 0, 40);
   endtask
 
   task automatic reg_write(input int addr, input bit [31:0] data);

@@ -228,27 +228,62 @@
   endfunction
 
   // Wait until nothing is left in flight, then hold credits and counters to the model
+  // One checker process below carries out every phase end, as for ring requests.
+  string phase_what[$];
+  int phase_timeout[$];
+  bit phase_full[$];
+  int phases_given;
+  int phases_done;
+  event phase_queued;
+  event phase_finished;
+
   task automatic finish_phase(string what, int timeout = 30000, bit full = 0);
-    int waited;
-    waited = 0;
-    while (!bench_idle() && waited < timeout) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    if (!bench_idle()) begin
-      model.fail($sformatf("%s: still busy after %0d cycles", what, timeout));
-      model.report_leftovers(what);
-    end
-    wait_cycles(300);
-    model.settle_optional();
-    for (int p = 0; p < PORTS; p++)
-      if (mac_credits(p) != 4)
-        model.fail($sformatf("%s: MAC %0d holds %0d credits, expected 4", what, p,
-                             mac_credits(p)));
-    check_counters(full);
-    $display("%t: %s done, %0d frames landed, %0d mismatches", $realtime, what,
-             model.frames_landed, model.errors);
+    int ticket;
+    phase_what.push_back(what);
+    phase_timeout.push_back(timeout);
+    phase_full.push_back(full);
+    phases_given++;
+    ticket = phases_given;
+    -> phase_queued;
+    while (phases_done < ticket)
+      @(phase_finished);
   endtask
+
+  initial begin
+    string what;
+    int timeout;
+    bit full;
+    int waited;
+    phases_given = 0;
+    phases_done = 0;
+    forever begin
+      while (phase_what.size() == 0)
+        @(phase_queued);
+      what = phase_what.pop_front();
+      timeout = phase_timeout.pop_front();
+      full = phase_full.pop_front();
+      waited = 0;
+      while (!bench_idle() && waited < timeout) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!bench_idle()) begin
+        model.fail($sformatf("%s: still busy after %0d cycles", what, timeout));
+        model.report_leftovers(what);
+      end
+      wait_cycles(300);
+      model.settle_optional();
+      for (int p = 0; p < PORTS; p++)
+        if (mac_credits(p) != 4)
+          model.fail($sformatf("%s: MAC %0d holds %0d credits, expected 4", what, p,
+                               mac_credits(p)));
+      check_counters(full);
+      $display("%t: %s done, %0d frames landed, %0d mismatches", $realtime, what,
+               model.frames_landed, model.errors);
+      phases_done++;
+      -> phase_finished;
+    end
+  end
 
   // ------------------------------------------------------------------
   // sustained traffic on the chosen ports

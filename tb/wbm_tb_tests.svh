@@ -14,19 +14,80 @@
     endcase
   endfunction
 
+  // Each run is a process of its own, which keeps the compiled bench small
+  event test_start;
+  event test_end;
+  bit test_over;
+
   task automatic run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "align": test_align();
-      "backpressure": test_backpressure();
-      "pages": test_pages();
-      "errors": test_errors();
-      "reset_core": test_reset_core();
-      "reset_rx": test_reset_rx();
-      "registers": test_registers();
-      default: model.fail($sformatf("unknown test %s", name));
-    endcase
+    if (test_limit_us(name) == 10.0) begin
+      model.fail($sformatf("unknown test %s", name));
+      return;
+    end
+    test_over = 0;
+    -> test_start;
+    while (!test_over)
+      @(test_end);
   endtask
+
+  task automatic wait_test(string name);
+    @(test_start);
+    while (test_name != name)
+      @(test_start);
+  endtask
+
+  task automatic end_test();
+    test_over = 1;
+    -> test_end;
+  endtask
+
+  initial begin
+    wait_test("workload");
+    test_workload();
+    end_test();
+  end
+
+  initial begin
+    wait_test("align");
+    test_align();
+    end_test();
+  end
+
+  initial begin
+    wait_test("backpressure");
+    test_backpressure();
+    end_test();
+  end
+
+  initial begin
+    wait_test("pages");
+    test_pages();
+    end_test();
+  end
+
+  initial begin
+    wait_test("errors");
+    test_errors();
+    end_test();
+  end
+
+  initial begin
+    wait_test("reset_core");
+    test_reset_core();
+    end_test();
+  end
+
+  initial begin
+    wait_test("reset_rx");
+    test_reset_rx();
+    end_test();
+  end
+
+  initial begin
+    wait_test("registers");
+    test_registers();
+    end_test();
+  end
 
   task automatic finish_run();
     if (model.errors == 0) begin
