@@ -86,6 +86,7 @@
       "+test=errors +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_rx +seed=7",
+      "+test=reset_mid +seed=9",
       "+test=registers +seed=8"
     ]
   },

@@ -768,13 +768,11 @@ are pages 0, 1, 2 and so on, and the list is first in, first out. The
    * - ``rxP_rst_n``
      - Resets the receive side of port P. The MAC starts again with four
        credits, and no credit is returned for the slots that are flushed.
-       The core side stops reading the frame store, ends a landing that has
-       presented its first beat with one beat that has ``last`` set and
-       ``be`` zero, and discards the frames that were waiting in slots.
-       Exchanges keep their state, so their bursts stay incomplete until
-       an abort ends them. The receive side drops arriving frames
-       (CLOSED_DROP) until the core side has flushed, and returns a credit
-       for each that arrived with one, so that the MAC again holds four.
+       The core side flushes the port as described below. Exchanges keep
+       their state, so their bursts stay incomplete until an abort ends
+       them. The receive side drops arriving frames (CLOSED_DROP) until the
+       core side has flushed, and returns a credit for each that arrived
+       with one, so that the MAC again holds four.
    * - ``ring_rst_n``
      - Leaves ``ring_out_*`` idle. A register access in flight is ended
        without an answer. Its request crosses to ``core_clk`` through a
@@ -789,6 +787,81 @@ are pages 0, 1, 2 and so on, and the list is first in, first out. The
        until both sides of the crossing are idle again, which is about 8
        ``ring_clk`` cycles in all. This holds after every core reset, with
        or without an access in progress. The next access then works.
+
+Receive reset on the core side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side sees ``rxP_rst_n`` through a two-stage synchronizer. Its
+flush cycle is the ``core_clk`` cycle that begins at the second rising edge
+of ``core_clk`` after ``rxP_rst_n`` falls, or at the third when the first
+stage goes metastable. The core side reads no frame-store word from the
+flush cycle on, and words read before it reach the buffer write port only
+as beats of the landing that the flush cycle keeps.
+
+The beat on ``bwP_*`` in the flush cycle decides the outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the flush cycle
+     - Outcome
+   * - The last beat of a frame is presented
+     - The frame lands. The beat stays presented until ``bwP_ready`` takes
+       it, and no flush beat follows.
+   * - Another beat of a frame is presented, or a landing has had beats
+       taken and presents none
+     - After that beat is taken, the landing ends with one flush beat.
+   * - No landing has started
+     - Nothing more is presented for the frames that were waiting.
+
+A presented beat is never withdrawn or changed, whatever ``bwP_ready`` does
+and however long the flush lasts. Frames that translation accepted but did
+not start, and frames waiting in slots, are discarded without a report or a
+count. Their bursts, like that of a flushed landing, stay incomplete until
+an abort ends them. A frame whose last beat was taken before the flush cycle
+has landed.
+
+The flush ends once the receive side is out of reset and both sides have
+exchanged the flush handshake. A frame that translation accepts after that
+goes behind the flush beat. Its first beat is presented in the cycle after
+``bwP_ready`` takes the flush beat, if its frame-store words have been read
+by then.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input is sampled from the first rising edge of its clock after its
+reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - A frame that starts on the first ``rxP_clk`` edge after
+       ``rxP_rst_n`` rises
+     - The receive side takes its words and drops it as CLOSED_DROP, with
+       its credit returned, because the core side's flush has not ended.
+       Frames that start 40 ``rxP_clk`` cycles or more after the release
+       are accepted.
+   * - A frame that starts on the first ``rxP_clk`` edge after
+       ``core_rst_n`` rises
+     - It is dropped as CLOSED_DROP or accepted, depending on where the
+       core side's flush of the reset stands. Frames that start 40
+       ``core_clk`` cycles or more after the release are accepted.
+   * - A command presented on the first ``core_clk`` edge after
+       ``core_rst_n`` rises
+     - It waits for ``cmd_ready`` and is taken once the core side is out
+       of reset. A write is answered with ACCEPT, and its first XFER_RDY
+       follows once the free list has been reloaded.
+   * - A ring request whose header is sampled on the first ``ring_clk``
+       edge after ``ring_rst_n`` rises
+     - It is carried out and answered normally, if ``ring_rst_n`` was held
+       for at least two ``ring_clk`` cycles.
+   * - A ring request whose header is sampled on the first ``ring_clk``
+       edge after ``core_rst_n`` rises
+     - It is answered with status 2 (busy), as every request is until 31
+       ``core_clk`` cycles after the release.
 
 Where requests meet
 -------------------

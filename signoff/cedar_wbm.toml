@@ -76,3 +76,9 @@ scheme = "other"
 from = ["rx*_rst_n", "core_rst_n"]
 to = ["u_port*.rx_rst_n", "u_port*.core_rst_n"]
 reason = "raw resets into the partitions, each released through the partition's own synchronizer, whose structure the partition's sign-off checks"
+
+# A receive reset must never withdraw a presented last beat: the testbench
+# fails when the write path drops bw_valid under a held beat during a flush.
+[[fault]]
+patch = "tests/cases/withdraw_last_beat.patch"
+fails = "bench"

@@ -148,3 +148,9 @@ reason = "each reset pin is asserted asynchronously and released through its own
 scheme = "qualified"
 from = ["u_landing.u_rx_side.g_slot[*].sid", "u_landing.u_rx_side.g_slot[*].oxid", "u_landing.u_rx_side.g_slot[*].rxid", "u_landing.u_rx_side.g_slot[*].rxid_ok", "u_landing.u_rx_side.g_slot[*].ro", "u_landing.u_rx_side.g_slot[*].ro_high", "u_landing.u_rx_side.g_slot[*].len", "u_landing.u_rx_side.g_slot[*].bad_frame", "u_landing.u_rx_side.g_slot[*].frame_oversize"]
 reason = "slot descriptors are written before the slot's write pointer moves, and the core side reads a slot only once the synchronized write pointer shows it complete"
+
+# A receive reset must never withdraw a presented last beat: the testbench
+# fails when the write path drops bw_valid under a held beat during a flush.
+[[fault]]
+patch = "tests/cases/withdraw_last_beat.patch"
+fails = "bench"

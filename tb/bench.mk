@@ -29,6 +29,7 @@ BENCH_RUNS := \
 	+test=errors+seed=5 \
 	+test=reset_core+seed=6 \
 	+test=reset_rx+seed=7 \
+	+test=reset_mid+seed=9 \
 	+test=registers+seed=8
 BENCH_PERIOD := +period_ns=9.524
 

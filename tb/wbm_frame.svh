@@ -10,6 +10,7 @@ class wbm_frame;
   bit err;
   bit credited;
   bit cut;
+  bit must_close;
   int gap;
 
   // header fields
@@ -43,6 +44,7 @@ class wbm_frame;
     err = 0;
     credited = 1;
     cut = 0;
+    must_close = 0;
     gap = 0;
     sid = 0;
     oxid = 0;

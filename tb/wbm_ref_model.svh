@@ -12,6 +12,13 @@ class wbm_ref_model;
   bit core_closed_window;
   realtime closed_until;
   bit rx_closed_window[PORTS];
+  longint rx_flush_edge[PORTS];
+
+  // what the flush cycles of receive resets met
+  int cuts_held[CUTS];
+  int cuts_free[CUTS];
+  int flush_discards;
+  int last_cut[PORTS];
 
   // checking modes
   bit fifo_order;
@@ -97,7 +104,14 @@ class wbm_ref_model;
       maybe_closed[p] = 0;
       maybe_rxid[p] = 0;
       rx_closed_window[p] = 0;
+      rx_flush_edge[p] = -1;
+      last_cut[p] = -1;
     end
+    for (int cut = 0; cut < CUTS; cut++) begin
+      cuts_held[cut] = 0;
+      cuts_free[cut] = 0;
+    end
+    flush_discards = 0;
     reset_core_state();
   endfunction
 
@@ -136,6 +150,7 @@ class wbm_ref_model;
         xch[p][i] = null;
       cmds[p].delete();
       landing[p].delete();
+      rx_flush_edge[p] = -1;
       xrdy_words[p].delete();
     end
     top_scratch = 0;
@@ -163,22 +178,64 @@ class wbm_ref_model;
     core_in_reset = 0;
   endfunction
 
-  // Receive side reset: the landing that has presented a beat ends with a flush beat
+  // Receive reset: the receive side's counters clear at once, and the core side decides the fate
+  // of each landing in its flush cycle, which the sampler sees three core_clk edges after the
+  // reset falls (the synchronizer's two, and the edge that ends the flush cycle).
   function void rx_reset_asserted(int p);
-    wbm_frame head;
-    head = null;
-    if (landing[p].size() > 0 && landing[p][0].presented) begin
-      head = landing[p][0];
-      head.flushing = 1;
-    end
-    while (landing[p].size() > 0)
-      void'(landing[p].pop_back());
-    if (head != null)
-      landing[p].push_back(head);
+    rx_flush_edge[p] = cycle + 3;
     no_credit[p] = 0;
     closed[p] = 0;
     maybe_closed[p] = 0;
     maybe_rxid[p] = 0;
+  endfunction
+
+  // A landing whose last beat is presented completes, one that has presented another beat ends
+  // with a flush beat, and every other frame of the port is discarded without a report.
+  function void rx_flush(int p, bit valid, bit ready, bit last, bit [24:0] addr, bit [7:0] be,
+                         bit [63:0] data);
+    wbm_frame head;
+    int cut;
+    rx_flush_edge[p] = -1;
+    if (valid && !in_frame[p])
+      skip_closed(p, addr, be, data);
+    head = null;
+    if (landing[p].size() > 0 && (in_frame[p] || valid))
+      head = landing[p][0];
+    if (head == null)
+      cut = CUT_NONE;
+    else if (valid && last)
+      cut = CUT_LAST;
+    else if (!valid)
+      cut = CUT_GAP;
+    else if (head.beat == 0)
+      cut = CUT_FIRST;
+    else
+      cut = CUT_MIDDLE;
+    if (head != null)
+      head.flushing = cut != CUT_LAST;
+    if (landing[p].size() > (head != null))
+      flush_discards++;
+    while (landing[p].size() > 0)
+      void'(landing[p].pop_back());
+    if (head != null)
+      landing[p].push_back(head);
+    last_cut[p] = cut;
+    if (valid && !ready)
+      cuts_held[cut]++;
+    else
+      cuts_free[cut]++;
+    note($sformatf("port %0d flush cycle: %s, beat %s", p, cut_name(cut),
+                   !valid ? "none" : ready ? "accepted" : "held"));
+  endfunction
+
+  function string cut_name(int cut);
+    case (cut)
+      CUT_NONE: return "no landing started";
+      CUT_FIRST: return "first beat presented";
+      CUT_MIDDLE: return "middle beat presented";
+      CUT_LAST: return "last beat presented";
+      default: return "landing started, no beat presented";
+    endcase
   endfunction
 
   function int free_count();
@@ -857,6 +914,12 @@ class wbm_ref_model;
       no_credit[p]++;
       return;
     end
+    // a frame that starts on the first edge after a receive reset meets the flush
+    if (f.must_close) begin
+      f.outcome = OUT_CLOSED;
+      closed[p]++;
+      return;
+    end
     // a frame that started while the core side was closed may be dropped as closed
     if (core_in_reset || rx_closed_window[p] || core_closed_window
         || f.sof_time < closed_until) begin
@@ -934,6 +997,21 @@ class wbm_ref_model;
     return 1;
   endfunction
 
+  // Frames that started while the receive side was closed and were dropped show as a first beat
+  // of a later frame
+  function void skip_closed(int p, bit [24:0] addr, bit [7:0] be, bit [63:0] data);
+    while (landing[p].size() > 0 && landing[p][0].optional && !beat_matches(landing[p][0],
+           addr, be, data)) begin
+      note($sformatf("port %0d %s was dropped while the receive side was closed", p,
+                     landing[p][0].describe()));
+      closed[p]++;
+      if (maybe_closed[p] > 0)
+        maybe_closed[p]--;
+      landing[p][0].optional = 0;
+      void'(landing[p].pop_front());
+    end
+  endfunction
+
   function void bw_sample(int p, bit valid, bit ready, bit last, bit [24:0] addr, bit [7:0] be,
                           bit [63:0] data);
     wbm_frame f;
@@ -944,21 +1022,14 @@ class wbm_ref_model;
     bit [63:0] exp_data;
     int header;
     int land;
+    if (rx_flush_edge[p] == cycle)
+      rx_flush(p, valid, ready, last, addr, be, data);
     if (!valid)
       return;
 
     // first beat of a frame
     if (!in_frame[p]) begin
-      while (landing[p].size() > 0 && landing[p][0].optional && !beat_matches(landing[p][0],
-             addr, be, data)) begin
-        note($sformatf("port %0d %s was dropped while the receive side was closed", p,
-                       landing[p][0].describe()));
-        closed[p]++;
-        if (maybe_closed[p] > 0)
-          maybe_closed[p]--;
-        landing[p][0].optional = 0;
-        void'(landing[p].pop_front());
-      end
+      skip_closed(p, addr, be, data);
       if (landing[p].size() == 0) begin
         fail($sformatf("port %0d buffer write addr %07h be %02h with no frame to land", p, addr,
                        be));
@@ -1190,9 +1261,11 @@ class wbm_ref_model;
   endfunction
 
   // Frames that may have been dropped while closed and never showed up were dropped
-  function void settle_optional();
+  function void settle_optional(int only = -1);
     wbm_frame keep[$];
     for (int p = 0; p < PORTS; p++) begin
+      if (only >= 0 && p != only)
+        continue;
       keep.delete();
       for (int i = 0; i < landing[p].size(); i++) begin
         if (landing[p][i].optional && !landing[p][i].presented) begin

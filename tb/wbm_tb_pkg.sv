@@ -29,6 +29,14 @@ package wbm_tb_pkg;
   localparam int OUT_NO_CREDIT = 6;
   localparam int OUT_CLOSED = 7;
 
+  // what a receive reset's flush cycle meets on the buffer write port
+  localparam int CUT_NONE = 0;
+  localparam int CUT_FIRST = 1;
+  localparam int CUT_MIDDLE = 2;
+  localparam int CUT_LAST = 3;
+  localparam int CUT_GAP = 4;
+  localparam int CUTS = 5;
+
   // exchange states
   localparam int X_REQUESTED = 1;
   localparam int X_BURST = 2;

@@ -3,12 +3,15 @@
   int gap_max;
   bit traffic_stop;
   int traffic_running;
+  bit traffic_paused[PORTS];
   wbm_exchange traffic_xch[PORTS][$];
 
   initial begin
     gap_max = 6;
     traffic_stop = 0;
     traffic_running = 0;
+    for (int p = 0; p < PORTS; p++)
+      traffic_paused[p] = 0;
   end
 
   // ------------------------------------------------------------------
@@ -38,6 +41,15 @@
       1: return u_mac1.idle();
       2: return u_mac2.idle();
       default: return u_mac3.idle();
+    endcase
+  endfunction
+
+  function automatic wbm_frame mac_next(int p);
+    case (p)
+      0: return (u_mac0.queue.size() > 0) ? u_mac0.queue[0] : null;
+      1: return (u_mac1.queue.size() > 0) ? u_mac1.queue[0] : null;
+      2: return (u_mac2.queue.size() > 0) ? u_mac2.queue[0] : null;
+      default: return (u_mac3.queue.size() > 0) ? u_mac3.queue[0] : null;
     endcase
   endfunction
 
@@ -306,7 +318,7 @@
 
       // open exchanges while the run lasts
       for (int p = 0; p < PORTS; p++)
-        if (ports[p] && model.cycle < stop && traffic_xch[p].size() < open_max
+        if (ports[p] && !traffic_paused[p] && model.cycle < stop && traffic_xch[p].size() < open_max
             && cmd_queue.size() < 2) begin
           x = new_write(p, rand_range(1, len_max), rand_range(1, 8));
           x.auto_traffic = 1;
@@ -330,7 +342,7 @@
         traffic_xch[p] = keep;
         if (traffic_xch[p].size() > 0)
           busy = 1;
-        if (mac_queued(p) < 2) begin
+        if (mac_queued(p) < 2 && !traffic_paused[p]) begin
           candidates.delete();
           for (int i = 0; i < traffic_xch[p].size(); i++)
             if (traffic_xch[p][i].unsent.size() > 0)

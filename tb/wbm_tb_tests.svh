@@ -9,6 +9,7 @@
       "errors": return 600.0;
       "reset_core": return 400.0;
       "reset_rx": return 600.0;
+      "reset_mid": return 600.0;
       "registers": return 300.0;
       default: return 10.0;
     endcase
@@ -80,6 +81,12 @@
   initial begin
     wait_test("reset_rx");
     test_reset_rx();
+    end_test();
+  end
+
+  initial begin
+    wait_test("reset_mid");
+    test_reset_mid();
     end_test();
   end
 
