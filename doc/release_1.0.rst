@@ -54,8 +54,8 @@ requirements define it.
      - frozen, rebuilt, faults
 
 The project's scripts passed flat timing in three modes (1,542 rows),
-scan shift through every chain at both levels, the four-state reset check
-(210 cases) and the minimum-area check of the top's GDS.
+scan shift through every chain at both levels and the four-state reset
+check (210 cases).
 
 Figures
 -------

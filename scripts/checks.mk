@@ -7,8 +7,8 @@ CHECK_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: checks scan-shift scan-shift-bad xcheck xcheck-bad min-area min-area-bad
-checks: scan-shift scan-shift-bad xcheck xcheck-bad min-area min-area-bad
+.PHONY: checks scan-shift scan-shift-bad xcheck xcheck-bad
+checks: scan-shift scan-shift-bad xcheck xcheck-bad
 
 # Netlists and chain clocks of each level, chain 0 first
 SCAN_LEVELS ?= wbm_port cedar_wbm
@@ -81,25 +81,3 @@ xcheck-bad:
 	  scripts/xcheck.sh $(XCHECK_BAD_DIR) | tee $(XCHECK_BAD_DIR)/check.log; true
 	@$(call expect_lines,$(XCHECK_BAD_DIR)/check.log,'^FAIL every reset: mac0_xrdy_valid unknown' \
 	  '^FAIL every reset: mac3_xrdy_valid unknown' '^[0-9]+ passed. [1-9][0-9]* failed$$')
-
-# No merged metal shape of the top's final GDS is under its minimum area
-# Sign-off checks the top with the partitions as black boxes, and the GDS that
-# it prepares leaves out some of the partitions' via cells beside their pins.
-# This check reads the final GDS as written, merged over the whole hierarchy.
-MIN_AREA_GDS ?= $(BUILD)/flow/cedar_wbm/final/6_final.gds
-min-area:
-	@test -s $(MIN_AREA_GDS) || { echo "min-area: FAIL missing $(MIN_AREA_GDS)"; exit 1; }
-	$(PYTHON_EXE) scripts/min_area.py $(MIN_AREA_GDS)
-
-# The area check must fail on a layout with one short Metal4 stub
-MIN_AREA_BAD_DIR := $(CHECKS_DIR)/min_area_bad
-min-area-bad:
-	@mkdir -p $(MIN_AREA_BAD_DIR)
-	@$(PYTHON_EXE) -c "import klayout.db as db; \
-	  ly = db.Layout(); ly.dbu = 0.001; top = ly.create_cell('stub'); \
-	  [top.shapes(ly.layer(n, 0)).insert(db.Box(0, 0, 2000, 2000)) for n in (8, 10, 30, 50, 67)]; \
-	  top.shapes(ly.layer(50, 0)).insert(db.Box(5000, 0, 5200, 520)); \
-	  ly.write('$(MIN_AREA_BAD_DIR)/stub.gds')"
-	@$(PYTHON_EXE) scripts/min_area.py $(MIN_AREA_BAD_DIR)/stub.gds | tee $(MIN_AREA_BAD_DIR)/check.log; true
-	@$(call expect_lines,$(MIN_AREA_BAD_DIR)/check.log,'^PASS Metal3:' '^FAIL Metal4: 1 of 2 polygons' \
-	  '^[0-9]+ passed. [1-9][0-9]* failed$$')

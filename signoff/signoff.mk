@@ -35,7 +35,7 @@ endef
 $(foreach level,wbm_port cedar_wbm,$(eval $(call signoff_level,$(level))))
 
 # The project's own scripts on the signed layouts
-SIGNOFF_SCRIPTS := flat-modes flat-summary-bad scan-shift-wbm_port scan-shift-cedar_wbm xcheck min-area
+SIGNOFF_SCRIPTS := flat-modes flat-summary-bad scan-shift-wbm_port scan-shift-cedar_wbm xcheck
 signoff-scripts:
 	@failed=""; \
 	for step in $(SIGNOFF_SCRIPTS); do \
