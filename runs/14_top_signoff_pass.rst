@@ -220,7 +220,7 @@ scan enables of the partition's receive-clock registers
 margin that the flows' constraints add to the top's input; func mode
 passes it. A fix moves the test controls' budget and bound in both
 levels' constraints (or feeds the controls nearer the north) and rebuilds
-and signs off both levels, which did not fit this session. The rows are
+and signs off both levels, so it was left to a later run. The rows are
 listed in ``signoff/pending``.
 
 Clean rebuild

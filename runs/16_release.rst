@@ -28,7 +28,7 @@ Sign-off
 
    SIGNOFF PASS wbm_port: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS cedar_wbm: 30 passed; not applicable: lock, frozen, rebuilt, faults
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clone, so nothing was compared)
    PASS  drc          3 of 3 items passed
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       18 of 18 items passed
