@@ -89,8 +89,11 @@ a finding stays open until the test or run that covers it passes.
      - Reset of each domain alone in mid-traffic (each receive port with
        ``bw_ready`` held low, the core with all slots full, the ring
        during an access), each followed by an access in the first cycle
-       after it, with credits counted.
-     - passes: reset_core and reset_rx runs
+       after it, with credits counted. Each reset again at random points
+       of traffic on all four ports with every ready input running free,
+       and landings cut at their first, a middle and the last beat, with
+       the flush cycle's outcome checked cycle by cycle.
+     - passes: reset_core, reset_rx and reset_mid runs
    * - 7
      - After a core reset alone the free list reloads all 4,096 pages
        while the flash back end still holds 200 from before. Their later

@@ -4,7 +4,8 @@ Cedar-WBM release 1.0
 Release 1.0 hands over Cedar-WBM, the write-buffer manager of a four-port
 Fibre Channel target adapter in IHP SG13G2 at 105 MHz, as two signed-off
 levels: the top ``cedar_wbm`` and the port partition ``wbm_port``, which is
-hardened once and placed four times. The release is the tag ``v1.0``.
+hardened once and placed four times. The release is named by the commit
+of its sign-off inputs, 3aeaad6.
 
 What is released
 ----------------
@@ -24,7 +25,7 @@ What is released
   budgets with their generated table, the integration notes with the pin
   orders, the review table and the protocol models.
 
-The sign-off inputs of ``v1.0`` (RTL, testbench, constraints, layout
+The sign-off inputs of release 1.0 (RTL, testbench, constraints, layout
 scripts, sign-off configurations and limits) are those of commit 3aeaad6.
 The commits after it add the generated tables and summaries of runs 18,
 the run records, the sign-off record and these notes.
@@ -143,7 +144,7 @@ Known limits and listed misses
 Reproducing the release
 -----------------------
 
-From a clean checkout of ``v1.0`` beside the locked limits, with an empty
+From a clean checkout of commit 3aeaad6 beside the locked limits, with an empty
 build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds both
 levels, signs both off at the release bars, runs the project's scripts and
 ends with ``signoff: every level and script passed``. ``make handoff

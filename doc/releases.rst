@@ -1,0 +1,23 @@
+Cedar-WBM releases
+==================
+
+Each release is named by the commit that holds its sign-off inputs: the
+RTL, the testbench, the constraints, the layout scripts, the sign-off
+configurations and the locked limits. The commits after it add run
+records, generated tables and notes only. To rebuild a release, check out
+its commit into a folder beside the locked limits and run ``make signoff``
+into an empty build folder, as its notes describe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off inputs
+     - Runs
+     - Notes
+     - What changed
+   * - 1.0
+     - 3aeaad6
+     - runs 18
+     - `release_1.0.rst <release_1.0.rst>`_
+     - First hand-off of both levels, signed off at the release bars.
