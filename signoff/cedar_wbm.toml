@@ -82,3 +82,16 @@ reason = "raw resets into the partitions, each released through the partition's 
 [[fault]]
 patch = "tests/cases/withdraw_last_beat.patch"
 fails = "bench"
+
+# The burst-start run lands 1 MiB on one exchange, which takes about 40 s of
+# simulation and does not fit the main run list. It catches a stuck bit of a
+# burst start beyond 1 MiB; at the release bars it is not counted.
+[[extra_bench]]
+top = "cedar_wbm_tb"
+files = [
+  "tb/wbm_tb_pkg.sv",
+  "tb/wbm_mac_driver.sv",
+  "tb/cedar_wbm_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=far_burst +seed=10"]

@@ -154,3 +154,27 @@ reason = "slot descriptors are written before the slot's write pointer moves, an
 [[fault]]
 patch = "tests/cases/withdraw_last_beat.patch"
 fails = "bench"
+
+# The burst-start run lands 1 MiB on one exchange, which takes about 40 s of
+# simulation and does not fit the main run list. It catches a stuck bit of a
+# burst start beyond 1 MiB; at the release bars it is not counted.
+[[extra_bench]]
+top = "cedar_wbm_tb"
+files = [
+  "rtl/cedar_wbm.sv",
+  "rtl/wbm_command_dispatch.sv",
+  "rtl/wbm_free_list.sv",
+  "rtl/wbm_quota_arbiter.sv",
+  "rtl/wbm_read_return.sv",
+  "rtl/wbm_read_return_stage.sv",
+  "rtl/wbm_release_queue.sv",
+  "rtl/wbm_report_merge.sv",
+  "rtl/wbm_ring_node.sv",
+  "rtl/wbm_sram_1p_512x64.sv",
+  "rtl/wbm_top_registers.sv",
+  "tb/wbm_tb_pkg.sv",
+  "tb/wbm_mac_driver.sv",
+  "tb/cedar_wbm_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=far_burst +seed=10"]

@@ -31,6 +31,8 @@ BENCH_RUNS := \
 	+test=reset_rx+seed=7 \
 	+test=reset_mid+seed=9 \
 	+test=registers+seed=8
+# runs too long for the main list, which the sign-off configurations name as an extra bench
+BENCH_EXTRA_RUNS := +test=far_burst+seed=10
 BENCH_PERIOD := +period_ns=9.524
 
 VERILATOR_BENCH_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module $(BENCH_TOP) \
@@ -70,7 +72,7 @@ endef
 
 sim: sim-build
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_EXTRA_RUNS); do \
 	  if ( $(call bench_run,$$run) ); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); fi; \
 	done; \

@@ -218,6 +218,7 @@ module cedar_wbm_tb;
   `include "wbm_tb_checks.svh"
   `include "wbm_tb_stimulus.svh"
   `include "wbm_tb_resets.svh"
+  `include "wbm_tb_directed.svh"
   `include "wbm_tb_tests.svh"
 
   // ------------------------------------------------------------------

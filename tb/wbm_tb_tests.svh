@@ -11,6 +11,7 @@
       "reset_rx": return 600.0;
       "reset_mid": return 600.0;
       "registers": return 300.0;
+      "far_burst": return 3000.0;
       default: return 10.0;
     endcase
   endfunction
@@ -87,6 +88,12 @@
   initial begin
     wait_test("reset_mid");
     test_reset_mid();
+    end_test();
+  end
+
+  initial begin
+    wait_test("far_burst");
+    directed_far_burst();
     end_test();
   end
 
