@@ -25,9 +25,9 @@ check() {
   fi
 }
 
-# bench, design, coverage and mutants at both levels, beside the partition's layout
-check signoff-wbm_port signoff run signoff/wbm_port.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/ci/signoff/wbm_port" &
-check signoff-cedar_wbm signoff run signoff/cedar_wbm.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/ci/signoff/cedar_wbm" &
+# bench, design, coverage, mutants and faults at both levels, beside the partition's layout
+check signoff-wbm_port signoff run signoff/wbm_port.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out "$out/ci/signoff/wbm_port" &
+check signoff-cedar_wbm signoff run signoff/cedar_wbm.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out "$out/ci/signoff/cedar_wbm" &
 
 # partition: synthesis, placement with its own checks, equivalence, early sign-off
 (
