@@ -86,3 +86,6 @@ $(foreach level,$(LEVELS),$(eval $(call eq_rule,$(level))))
 CHECK_SIM_THREADS := 4
 sim_check = $(SIM_FOUR_STATE) -nospecify --threads $(CHECK_SIM_THREADS) $(addprefix +incdir+,$(3)) -f $(2) --top $(1)
 PNR_BATCH := $(PNR_EXE) -exit -no_init
+
+# Mutant proofs
+include tools/mutant_proofs.mk
