@@ -39,6 +39,9 @@ include tools/tools.mk
 # IR report, one abstract for four slots, cells per unit
 -include scripts/handoff_checks.mk
 
+# proofs of the restart-pointer mutants
+-include scripts/flush_proofs.mk
+
 # sign-off
 -include signoff/signoff.mk
 
