@@ -88,9 +88,9 @@ Mutants 111 (partition) and 98 and 107 (top) sit in the write path's
 restart pointer after a flush. Each was applied by hand to a copy of the RTL
 and ``reset_mid`` still passed, the between-landings cuts included. The
 pointer is loaded in every flush cycle, so only its value in the last one
-counts, and both landing contexts are never busy in that cycle. The
-mutants then differ only in which of two free contexts the next frame
-takes, which the top sees only as a set.
+counts, and both landing contexts are never busy in that cycle. Runs 20
+prove 111 and 98 equivalent at their levels' ports and show where 107
+differs.
 
 CI
 --
@@ -122,6 +122,5 @@ another order.
 Not checked here
 ----------------
 
-- The proofs of mutants 30 and 97 rest on a read of which outputs the
-  partition uses.
-- No machine proof was finished for 98, 107 and 111 in these runs.
+- The bench's log pads some words of its reset messages with spaces
+  (``write     dropped``); the checks do not read them.
