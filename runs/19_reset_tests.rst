@@ -49,7 +49,7 @@ flush beat in the very next cycle.
 
 .. code-block:: text
 
-   89780.0 ns: ring reset, first read status 0, write dropped
+   89780.0 ns: ring reset, first read status 0, write     dropped
    259476.6 ns: rx1 cut between two landings: next frame follows the flush beat at once
    299900.0 ns: flush cycles held 0 3 4 1 0, free 4 0 2 0 0, 7 with frames discarded
    PASS test=reset_mid,seed=9                 3.1 s
