@@ -207,18 +207,20 @@ acts as the interface specification gives in its section Resets:
        side is out of reset.
    * - ``rxP_rst_n``
      - Port P's receive side restarts with four credits and flushes its
-       slots. Exchanges keep their state, and the core side closes a
-       landing in progress with one beat that has ``last`` set and ``be``
-       zero. The other ports carry on.
+       slots. Exchanges keep their state. In the flush cycle, two
+       ``core_clk`` edges after the reset falls, a landing whose last beat
+       is presented completes, and any other started landing ends with one
+       beat that has ``last`` set and ``be`` zero. A presented beat is held
+       until ``bwP_ready`` takes it. The other ports carry on.
    * - ``ring_rst_n``
      - ``ring_out_*`` go idle and a register access in flight is ended
        without an answer. The core side carries on.
 
-Two receive-reset cases are left open by the interface specification: a
-landing whose last beat is already presented when the flush starts, and the
-cycle from which a receive reset counts on the core side. The testbench
-holds ``bw_ready`` low around every receive reset, so only that use is
-verified.
+The testbench asserts each reset alone at random points of traffic on all
+four ports with every ready input running free, and cuts landings at their
+first, a middle and the last beat (run ``reset_mid``). Your buffer
+controller may therefore drive ``bwP_ready`` freely through any reset of
+another domain.
 
 ``test_mode`` holds every internal reset released, and ``scan_en`` selects
 the scan path. Both must be 0 in functional operation. They enter on the
@@ -317,8 +319,8 @@ figure and run.
 - The top is built against the partition's abstract and not against its
   budgets, so a budget is met by the layout and not by construction. Any
   rebuild of the top must be followed by flat timing (``make flat-modes``).
-- Two receive-reset cases are left open by the interface specification
-  (section Resets above).
+- ``bwP_data`` while ``bwP_valid`` is low is undefined and can change from
+  cycle to cycle. Ignore it, as the valid and ready rule asks.
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than in the north strip.
 

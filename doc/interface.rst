@@ -223,7 +223,8 @@ beat is word 0. The last beat of a frame has ``last`` set.
 
 A flushed landing (see resets) ends with a single beat that has ``last``
 set and ``be`` zero, the address of the beat before it and data 0. No
-other beat has ``be`` zero.
+other beat has ``be`` zero. While ``bwP_valid`` is low, ``bwP_addr`` and
+``bwP_data`` are undefined and may change in any cycle.
 
 Command and reports, north, on ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
