@@ -144,8 +144,8 @@ Known limits and listed misses
 Reproducing the release
 -----------------------
 
-From a clean checkout of commit 3aeaad6 beside the locked limits, with an empty
-build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds both
+From a clean checkout of commit 3aeaad6 beside the locked limits, with an
+empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilds both
 levels, signs both off at the release bars, runs the project's scripts and
 ends with ``signoff: every level and script passed``. ``make handoff
 RUN_NAME="runs 18"`` then collects the hand-off views. The tools that the
