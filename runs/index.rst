@@ -10,7 +10,8 @@ not reached or the figure was not measured in that run.
 ``--record``, and holds the main figures that the next runs are compared
 with. The partition's rows come from runs 14, which every later run of
 the partition matched. The top's rows come from the sign-off run with
-``--record`` that followed the release run of runs 18 on the same layouts.
+``--record`` that followed the release run of runs 18 on the same layouts,
+which runs 21 matched.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,33 @@ the partition matched. The top's rows come from the sign-off run with
      - -
      - 0
      - 446,360 and 217,545 um2 of cells
+   * - Every reset alone with free-running ready inputs; the bench builds in 37 s (19)
+     - both
+     - 5e0ccaf, 8e7b420
+     - testbench, mutants and faults checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Proofs of the surviving mutants (20)
+     - both
+     - df04543, 01f8a7b
+     - formal proofs of units
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Release 1.1, make signoff with the extra DRC rules, then each level at the release bars (21)
+     - both
+     - 8e7b420
+     - GDS, whole sign-off of both levels twice, flat in three modes
+     - +0.319 and +1.194 (flat +0.413)
+     - 0
+     - +0.046 and +0.113 (flat +0.032)
+     - -
+     - 0
+     - 446,361 and 217,545 um2 of cells
