@@ -21,3 +21,9 @@ into an empty build folder, as its notes describe.
      - runs 18
      - `release_1.0.rst <release_1.0.rst>`_
      - First hand-off of both levels, signed off at the release bars.
+   * - 1.1
+     - 8e7b420
+     - runs 19 to 21
+     - `release_1.1.rst <release_1.1.rst>`_
+     - Every reset specified and tested alone, and the surviving mutants
+       tested or proved. The RTL and layouts are those of 1.0.

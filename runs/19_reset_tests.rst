@@ -109,15 +109,26 @@ another order.
    * - Check, at -j 4 beside the other CI jobs
      - 6f26baa (s)
      - 8e7b420 (s)
-   * - partition: lock, design, bench, coverage, mutants
+     - 677c7be (s)
+   * - partition: lock, design, bench, coverage, mutants (and faults at
+       677c7be)
      - 2,311
      - 601
-   * - top: lock, design, bench, coverage, mutants
+     - 477
+   * - top: the same checks
      - 2,447
      - 636
+     - 488
    * - whole ``.ci/run``, empty HOME
      - 2,460
      - 641
+     - 491
+
+At 677c7be CI also runs sign-off's faults check, and the machine was
+otherwise idle, while at 8e7b420 two formal proofs ran beside it. The other
+checks of CI (synthesis, placement, equivalence and early sign-off of the
+partition, early sign-off of the top) take under a minute each and run
+beside the two sign-off jobs.
 
 Not checked here
 ----------------
