@@ -802,7 +802,8 @@ Verification
 The self-checking testbench of the top compares the design with a
 SystemVerilog reference model written from the interface specification and
 this document. Its run list, kept in the testbench, must cover each reset
-alone in mid-traffic with an access in the first cycle after it, each
+alone in mid-traffic, with the ready inputs running free and an access in
+the first cycle after it, each
 design review finding and each protocol model counterexample. One run is a
 sustained workload on all four ports that measures the latency figures
 above and gives the activity for power. A scan shift simulation, a short

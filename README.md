@@ -54,7 +54,7 @@ simulation and equivalence tools, whose versions and uses are in
 [tools/README.rst](tools/README.rst); OpenROAD-flow-scripts with its
 `ihp-sg13g2` platform in `$FLOW_HOME`, OpenROAD and KLayout; Verilator; and
 the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`. The protocol models need
-Debian's `rumur`.
+Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 
 ## Use
 
