@@ -216,11 +216,16 @@ proc repeater_loads { net } {
 }
 
 # Check the chains: four on core_clk and one on rx_clk, from scan_in to scan_out
+# Spare flops stay off the chains, with their scan inputs tied.
+set spare_prefix [expr {[info exists ::env(RULES_SPARE_PREFIX)] ? $::env(RULES_SPARE_PREFIX) : ""}]
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $name]} {
+  if {$spare_prefix ne "" && [string match sg13g2_sdf* $name] && [string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_sdf* $name]} {
     incr scan_flops
   } elseif {[string match sg13g2_df* $name]} {
     incr plain_flops
@@ -265,6 +270,9 @@ for {set index 0} {$index < 5} {incr index} {
     }
     if {$ended || $next eq ""} {
       break
+    }
+    if {$spare_prefix ne "" && [string match $spare_prefix* [$next getName]]} {
+      lappend problems "chain $index reaches spare flop [$next getName]"
     }
     set domain [clock_port [[$next findITerm CLK] getNet]]
     if {$domain ne [lindex $chain_domains $index]} {
@@ -330,7 +338,7 @@ if {$widest > 16} {
   lappend problems "scan_en drives $widest pins from one net"
 }
 rule chains [expr {[llength $problems] == 0 && $scan_flops > 0}] \
-  "lengths $lengths over $scan_flops scan flops, scan_en net fanout at most $widest [lrange $problems 0 5]"
+  "lengths $lengths over $scan_flops scan flops, $spare_flops spare flops off the chains, scan_en net fanout at most $widest [lrange $problems 0 5]"
 
 # Check layers: signals on Metal1 to Metal5, supply pins above
 set high {}

@@ -165,6 +165,10 @@ gds-cedar_wbm:
 	  PICTURE=$(TOP_FINAL)/cedar_wbm.png \
 	  $(VIEWER_EXE) -exit -no_init $(ROOT)/flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture.log
 	@test -s $(TOP_FINAL)/cedar_wbm.png
+	cd $(TOP_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/6_final.def \
+	  PICTURE=$(TOP_FINAL)/cedar_wbm_spares.png PICTURE_HIGHLIGHT='$(SPARE_PREFIX)*' \
+	  $(VIEWER_EXE) -exit -no_init -gui $(ROOT)/flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture_spares.log
+	@test -s $(TOP_FINAL)/cedar_wbm_spares.png
 
 # Views of the top for the chip, each corner in a session of its own
 TOP_VIEWS := $(TOP_FLOW)/views

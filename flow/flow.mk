@@ -8,6 +8,9 @@ VIEWER_EXE ?= openroad
 # layout is built with this one.
 LAYOUT_THREADS := 8
 
+# Spare islands, which the rule check keeps off the chains
+include $(ROOT)/flow/spares.mk
+
 # Port partition
 PORT_FLOW := $(BUILD)/flow/wbm_port
 PORT_CONFIG := $(ROOT)/flow/wbm_port/config.mk
@@ -68,7 +71,7 @@ picture-wbm_port:
 
 # Hold the placed partition to the floorplan and scan targets
 check-floorplan-wbm_port:
-	LEFS="$(PORT_LEFS)" RULES_DEF=$(PORT_DEF) RULES_CONFIG=$(PORT_CONFIG) \
+	LEFS="$(PORT_LEFS)" RULES_DEF=$(PORT_DEF) RULES_CONFIG=$(PORT_CONFIG) RULES_SPARE_PREFIX=$(SPARE_PREFIX) \
 	  $(VIEWER_EXE) -exit -no_init $(ROOT)/checks/floorplan_rules.tcl 2>&1 | tee $(PORT_FLOW)/floorplan_rules.log
 	@grep -q "^floorplan rules: PASS" $(PORT_FLOW)/floorplan_rules.log
 
@@ -84,6 +87,18 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$rule" $(BUILD)/checks/floorplan_bad.log || { echo "floorplan rules: the bad case did not fail $$rule"; exit 1; }; \
 	done
 	@echo "floorplan rules: the bad case fails as expected"
+
+# The chain rule must fail where the spare prefix names flops of the chains
+.PHONY: check-floorplan-spare-bad
+check-floorplan-spare-bad:
+	@mkdir -p $(BUILD)/checks
+	LEFS="$(PORT_LEFS)" RULES_DEF=$(PORT_DEF) RULES_CONFIG=$(PORT_CONFIG) RULES_SPARE_PREFIX=u_port_registers \
+	  $(VIEWER_EXE) -exit -no_init $(ROOT)/checks/floorplan_rules.tcl > $(BUILD)/checks/floorplan_spare_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL chains" $(BUILD)/checks/floorplan_spare_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "floorplan rules: the chains with spare names passed"; exit 1; fi
+	@grep -q "^FAIL chains: .*reaches spare flop u_port_registers" $(BUILD)/checks/floorplan_spare_bad.log || \
+	  { echo "floorplan rules: the chains with spare names did not fail as expected"; exit 1; }
+	@echo "floorplan rules: the chains with spare names fail as expected"
 
 # Stages after placement
 # Each stage starts from the database that the stage before saved, so a
@@ -122,6 +137,10 @@ gds-wbm_port:
 	  PICTURE=$(PORT_FINAL)/wbm_port.png \
 	  $(VIEWER_EXE) -exit -no_init $(ROOT)/flow/picture.tcl 2>&1 | tee $(PORT_FINAL)/picture.log
 	@test -s $(PORT_FINAL)/wbm_port.png
+	cd $(PORT_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(PORT_LEFS)" PICTURE_DEF=$(PORT_FINAL)/6_final.def \
+	  PICTURE=$(PORT_FINAL)/wbm_port_spares.png PICTURE_HIGHLIGHT='$(SPARE_PREFIX)*' \
+	  $(VIEWER_EXE) -exit -no_init -gui $(ROOT)/flow/picture.tcl 2>&1 | tee $(PORT_FINAL)/picture_spares.log
+	@test -s $(PORT_FINAL)/wbm_port_spares.png
 
 # Views for the top, each corner in a session of its own
 # With several corners loaded, every timing view would get the slow corner's

@@ -73,7 +73,16 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(CEDAR_WBM_DIR)/scan_stitch.tcl
+
+# Chains are stitched by location once the cells have places, and the spare
+# islands are placed after them on grids over the spine and the north strip,
+# clear of the partitions and the channels between them.
+include $(CEDAR_WBM_DIR)/../spares.mk
+export SPARE_REGIONS = 2461.44 11.34 2760.48 2532.60 10.08 2532.60 2760.48 2819.88
+export SPARE_KEEPOUT = 10.08
+export SPARE_CLOCKS = core_clk ring_clk
+export SPARE_ISLANDS = 59
+export POST_GLOBAL_PLACE_TCL = $(CEDAR_WBM_DIR)/after_global_place.tcl
 
 # Clock tree
 # The tree takes the partitions' own insertion delay from their timing views,

@@ -68,8 +68,15 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Chains are stitched by location once the cells have places.
-export POST_GLOBAL_PLACE_TCL = $(WBM_PORT_DIR)/scan_stitch.tcl
+# Chains are stitched by location once the cells have places, and the spare
+# islands are placed after them on a grid over the whole core. The keep-out
+# is the memories' halo.
+include $(WBM_PORT_DIR)/../spares.mk
+export SPARE_REGIONS = 10.08 11.34 2410.08 601.02
+export SPARE_KEEPOUT = 40
+export SPARE_CLOCKS = core_clk rx_clk
+export SPARE_ISLANDS = 27
+export POST_GLOBAL_PLACE_TCL = $(WBM_PORT_DIR)/after_global_place.tcl
 
 # The placed DEF and the timing reports are written after detailed placement.
 export POST_DETAIL_PLACE_TCL = $(WBM_PORT_DIR)/report.tcl
