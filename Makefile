@@ -30,6 +30,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/cedar_wbm.mk
 
+# metal-only changes on the spare cells
+-include flow/metal_eco.mk
+
 # hand-off views of both levels
 -include flow/handoff.mk
 
@@ -38,6 +41,9 @@ include tools/tools.mk
 
 # IR report, one abstract for four slots, cells per unit
 -include scripts/handoff_checks.mk
+
+# spare islands as placed
+-include scripts/spare_table.mk
 
 # proofs of the restart-pointer mutants
 -include scripts/flush_proofs.mk

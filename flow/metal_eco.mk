@@ -1,0 +1,61 @@
+# Metal-only changes on the spare cells of a routed level
+
+# The change starts from the level's final database and writes its results as
+# a flow variant beside the base one, so the base layout stays as it is.
+METAL_ECO_VARIANT := metal_eco
+METAL_ECO_EDIT_wbm_port ?= $(ROOT)/tests/cases/metal_eco/rehearsal.edit
+METAL_ECO_EDIT_cedar_wbm ?=
+METAL_ECO_LAYERS_wbm_port := Metal2-Metal5
+METAL_ECO_LAYERS_cedar_wbm := Metal2-TopMetal1
+METAL_ECO_ADJUST_wbm_port := Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15
+METAL_ECO_ADJUST_cedar_wbm := Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+METAL_ECO_FLOW_wbm_port = $(PORT_FLOW)
+METAL_ECO_FLOW_cedar_wbm = $(TOP_FLOW)
+METAL_ECO_MAKE_wbm_port = $(PORT_MAKE)
+METAL_ECO_MAKE_cedar_wbm = $(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds
+
+# Run the edit, then write the final database, DEF, netlist, SPEF and GDS
+define metal_eco_rule
+.PHONY: metal-eco-$(1)
+metal-eco-$(1):
+	@test -n "$$(METAL_ECO_EDIT_$(1))" || { echo "metal-eco-$(1): no edit file, give METAL_ECO_EDIT_$(1)=FILE"; exit 1; }
+	@test -s $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.odb || { echo "metal-eco-$(1): no final database, run make layout-$(1)"; exit 1; }
+	@echo "metal-eco-$(1): $$(METAL_ECO_EDIT_$(1)) on $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.odb"
+	rm -rf $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
+	  $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
+	  $$(METAL_ECO_FLOW_$(1))/reports/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)
+	mkdir -p $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
+	  $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
+	  $$(METAL_ECO_FLOW_$(1))/reports/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)
+	ECO_ODB_IN=$$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.odb \
+	  ECO_ODB_OUT=$$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_1_fill.odb \
+	  ECO_EDIT=$$(METAL_ECO_EDIT_$(1)) ECO_SPARE_PREFIX=$(SPARE_PREFIX) ECO_LAYERS=$$(METAL_ECO_LAYERS_$(1)) \
+	  ECO_LAYER_ADJUSTMENTS="$$(METAL_ECO_ADJUST_$(1))" \
+	  ECO_REPORT_DIR=$$(METAL_ECO_FLOW_$(1))/reports/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/metal_eco.tcl \
+	  > $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_0_metal_eco.log 2>&1; \
+	  status=$$$$?; grep -h "FLW-098" $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_0_metal_eco.log; exit $$$$status
+	cp $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.sdc \
+	  $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_1_fill.sdc
+	cp $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.sdc \
+	  $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_final.sdc
+	$$(METAL_ECO_MAKE_$(1)) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
+	cd $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) && \
+	  cp 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/
+	@echo "metal-eco-$(1): wrote $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)"
+endef
+$(foreach level,wbm_port cedar_wbm,$(eval $(call metal_eco_rule,$(level))))
+
+# The stage must refuse, in a variant of its own, an edit that names a cell that is not a spare, or one
+# that the layout lacks, before it changes anything
+.PHONY: metal-eco-bad
+metal-eco-bad:
+	@for edit in not_spare missing_cell; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) metal-eco-wbm_port \
+	    METAL_ECO_VARIANT=metal_eco_bad METAL_ECO_EDIT_wbm_port=$(ROOT)/tests/cases/metal_eco/$$edit.edit \
+	    > $(BUILD)/metal_eco_$$edit.log 2>&1; \
+	  status=$$?; grep "FLW-0980" $(BUILD)/metal_eco_$$edit.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FLW-0980" $(BUILD)/metal_eco_$$edit.log; then \
+	    echo "metal-eco-bad: the edit $$edit.edit was not refused"; exit 1; fi; \
+	done; \
+	echo "metal-eco-bad: both bad edits refused"
