@@ -33,6 +33,8 @@ check signoff-cedar_wbm signoff run signoff/cedar_wbm.toml --only lock,design,be
 (
   check synth-wbm_port make --no-print-directory BUILD="$out_abs" synth-wbm_port
   check place-wbm_port make --no-print-directory BUILD="$out_abs" place-wbm_port
+  check floorplan-spare-bad-case make --no-print-directory BUILD="$out_abs" check-floorplan-spare-bad
+  check spare-table-bad-case make --no-print-directory BUILD="$out_abs" spare-table-bad SPARE_BAD_DEF="$out_abs/flow/wbm_port/wbm_port_placed.def"
   check eq-wbm_port make --no-print-directory BUILD="$out_abs" eq-wbm_port EQ_NETLIST="$out_abs/flow/wbm_port/wbm_port_placed.v"
   check early-wbm_port signoff run signoff/wbm_port.toml --early "$out/flow/wbm_port/wbm_port_placed.def" --out "$out/ci/early/wbm_port"
 ) &
