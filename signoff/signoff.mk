@@ -35,7 +35,8 @@ endef
 $(foreach level,wbm_port cedar_wbm,$(eval $(call signoff_level,$(level))))
 
 # The project's own scripts on the signed layouts
-SIGNOFF_SCRIPTS := flat-modes flat-summary-bad scan-shift-wbm_port scan-shift-cedar_wbm xcheck
+SIGNOFF_SCRIPTS := flat-modes flat-summary-bad scan-shift-wbm_port scan-shift-cedar_wbm xcheck \
+	spare-table spare-table-bad metal-eco-bad
 signoff-scripts:
 	@failed=""; \
 	for step in $(SIGNOFF_SCRIPTS); do \
@@ -44,6 +45,17 @@ signoff-scripts:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
+
+# Rehearse the metal-only change on the routed partition and sign it off
+.PHONY: signoff-metal-eco
+signoff-metal-eco:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) metal-eco-wbm_port
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff-metal-eco: log in $(SIGNOFF_LOGS)/wbm_port_metal_eco.log"
+	@set -o pipefail; $(SIGNOFF_EXE) run signoff/wbm_port_metal_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/wbm_port_metal_eco.log | grep --line-buffered -E '^(SIGNOFF|FAIL|ERROR)' ; \
+	  status=$$?; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/wbm_port_metal_eco.log && exit 0; \
+	  echo "signoff-metal-eco: no SIGNOFF PASS (exit $$status)"; exit 1
 
 # Build, sign off each level and run the scripts, then list every step that failed
 signoff:
