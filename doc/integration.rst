@@ -298,6 +298,74 @@ constraints (``FLAT_MODE=flow``), the only one in which ``scan_en`` and
 ``runs/flat_summary.txt``. Sign-off's extraction is read where both levels'
 sign-off folders hold it, else the flows' own; the two are never mixed.
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells, so that a fault found after the base layers
+are fixed can be mended on the metal and via masks alone. They stand in
+islands of 19 cells: two scan flops, a 2-input multiplexer, two NAND2, two
+NOR2, a NAND3, an ``a21oi``, an ``o21ai``, an XOR2, two inverters, a
+``buf_4`` and five tie cells (section Spare cells of the plan). The
+partition has 27 islands and the top 59, on a grid of about 150 um over
+the partition's core and over the top's spine and north strip. None
+stands in the channels between the partitions, in the west strip or over
+a memory, and no register lies more than 200 um from an island. The
+partition's islands are inside its layout, so the four slots have the
+same ones, named ``u_portP/spare_NN_ROLE`` from the top. The table in
+Spare cells as placed gives the counts and reach of the released layouts,
+and the picture ``doc/images/wbm_port_spares.png`` shows them.
+
+An unused island has its inputs on its own tie cells and its outputs open.
+Its two flops hang on the clock tree of their region (``core_clk``, or
+``rx_clk`` and ``ring_clk`` where those registers are), held in reset.
+Every spare is locked in place and, apart from the flops, marked
+don't-touch, so that no repair step uses them.
+
+A change is written as an edit file in text, one edit to a line, with
+``#`` for comments. Cells are named as in the level's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Meaning
+   * - ``use SPARE ...``
+     - takes the named spare cells into service
+   * - ``net NAME ...``
+     - makes new nets
+   * - ``join INSTANCE/PIN NET``
+     - moves the pin onto the net, where ``@INSTANCE/PIN`` names the net
+       that is on that pin before the change
+   * - ``cut INSTANCE/PIN``
+     - leaves the pin unconnected
+
+``make metal-eco-wbm_port METAL_ECO_EDIT_wbm_port=FILE`` (or
+``metal-eco-cedar_wbm`` with ``METAL_ECO_EDIT_cedar_wbm``) starts from the
+level's final database in the build folder. It reads the whole edit before
+it changes anything, moves the pins, destroys the wires of the nets whose
+pins changed and routes them again incrementally, globally and then in
+detail. Every other wire, the fill and the cells stay as they are. It
+writes the final database, DEF, netlist, SPEF and GDS to
+``build/flow/LEVEL/metal_eco/``. The base layout is left as it is.
+
+The stage refuses the edit, and changes nothing, where it names a cell that
+the layout lacks (which would add one), uses a cell whose name does not
+start with ``spare_``, touches a spare's pin without a ``use`` line, uses a
+spare that already drives a net, names a supply pin or net, or holds an
+unknown line. It stops as well if any cell was added, removed or moved,
+once after the edit and again after routing. ``make metal-eco-bad`` shows
+both kinds of refusal.
+
+Sign the result off with a configuration of its own, such as
+``signoff/wbm_port_metal_eco.toml``, whose ``[frozen]`` table starts from
+the level's routed layout and keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order`` and ``outline``. A change that keeps the function also keeps
+``logic``. A functional change leaves ``logic`` out and names the
+resynthesized netlist as ``files.synth``, against which the equivalence
+check compares the changed layout. A changed partition is one layout for
+all four slots: the top then takes its new GDS and views, and its own
+layout does not change. Flat timing (``make flat-modes``) must follow.
+
 Known limits and open items
 ---------------------------
 

@@ -754,8 +754,8 @@ low.
      - Ends every exchange and empties every report, grant and release in
        flight. The free list is reloaded with all 4,096 pages, and
        ``rel_ready`` stays low until the reload is done (512 cycles). The
-reload puts page ``i`` at entry ``i``, so the first grants after a reset
-are pages 0, 1, 2 and so on, and the list is first in, first out. The
+       reload puts page ``i`` at entry ``i``, so the first grants after a reset
+       are pages 0, 1, 2 and so on, and the list is first in, first out. The
        flash back end shares this reset and drops, without releasing, every
        page that it was given before it. Each receive side frees its
        occupied slots and drops arriving frames (CLOSED_DROP). It owes one

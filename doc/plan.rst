@@ -740,6 +740,170 @@ In shift, all clocks run at 20 MHz and the ports are budgeted at 20% of
 the period each way. A scan shift simulation runs a pattern through each
 chain.
 
+The spare flops are scan flops too, but they join no chain (section Spare
+cells).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found once the base layers
+are fixed can be mended by a change of the metal and via masks alone. They
+stand in islands of one fixed mix, placed on a regular grid over each
+level's standard-cell area by a stage of the layout flow, and the metal-only
+change stage in the integration notes connects them.
+
+Island mix
+~~~~~~~~~~
+
+The mix follows the fixes that a metal-only change in this design usually
+needs: a changed condition or decode in a state machine or a quota compare,
+an added enable or qualifier on a write, an inverted polarity, one or two
+new register bits with their reset, a select, and drive for a new branch of
+a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Used for
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register bit with its reset, or a held bit with an enable
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select between two sources
+   * - ``sg13g2_nand2_2``
+     - 2
+     - a changed condition or decode, an added qualifier
+   * - ``sg13g2_nor2_2``
+     - 2
+     - the same in the other polarity
+   * - ``sg13g2_nand3_1``
+     - 1
+     - a decode of three terms
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - a condition with an override term
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - an enable added to an OR term
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare, or an inversion under control
+   * - ``sg13g2_inv_2``
+     - 2
+     - an inverted polarity, or a pair as delay for hold
+   * - ``sg13g2_buf_4``
+     - 1
+     - drive for a new branch of a net
+   * - ``sg13g2_tielo``
+     - 3
+     - constant 0, at most eight inputs each
+   * - ``sg13g2_tiehi``
+     - 2
+     - constant 1, at most eight inputs each
+
+An island is 19 cells in two rows, 40.8 um long and 7.56 um high, and
+takes 303 um2. Every flop of the kit has a reset pin, so the choice was
+between ``sg13g2_dfrbpq_1`` and the scan flop. The scan flop is used
+because its scan multiplexer gives a load enable for free: with SCD joined
+to its own Q and SCE driven by the inverted enable, it holds its value, where
+a plain flop would use up the island's one multiplexer. A register added by
+a metal-only change is not stitched into a chain, because the chains and
+their patterns are fixed with the base layers.
+
+Each island has its own tie cells. The flops (D, SCD, SCE, RESET_B), the
+multiplexer, buffer, inverters, XOR and NAND gates are tied low, and the NOR,
+``a21oi`` and ``o21ai`` gates are tied high. No tie cell drives more than
+eight inputs, the kit's fanout limit, which gives three ``sg13g2_tielo``
+and two ``sg13g2_tiehi`` cells an island. The tie nets stay inside the
+island, so an input is freed by cutting it from its tie net, and a
+constant for a changed gate is taken from the island's own tie cell.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+The islands are placed after the first global placement and the scan
+stitching, and before the clock tree and routing. Each level's region is
+divided evenly into columns and lines of about 150 um, and each grid point
+gets an island on the nearest pair of free rows. A grid point that falls on
+a memory or its halo (the partition's 40 um halo, and 10.08 um around the
+top's memories and partitions) is dropped. The islands are then locked in
+place, so that later legalisation and repair do not move them, and their
+cells and tie nets are marked don't-touch, apart from the flops, which the
+tree builder must reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Islands
+     - Cells
+     - Area
+   * - partition
+     - the whole core: 16 along the logic band at the north edge, 8 over
+       the page map and the contexts, and 3 more in the east column beside
+       FS1
+     - 27
+     - 513
+     - 8,181 um2
+   * - top
+     - the spine (2 x 17) and the north strip (18 along the band south of
+       the free-list memories, 7 east of them)
+     - 59
+     - 1,121
+     - 17,877 um2
+
+The regions keep the top's islands out of the west strip, the partitions
+and the channels between them. The bound on reach is 200 um, as the
+Manhattan distance from the centre of any register of the level to the
+centre of its nearest island. A grid cell of 150 um puts every point within
+150 um of its grid point, and the margin covers the islands that the rows
+and memory edges push aside. The table in Spare cells as placed gives the
+figures of the final layouts.
+
+In the partition the spares add 1.1 points of utilization, from 52.1% to
+53.2% after placement on the frozen outline, which stays within the
+plan's 52% +- 2. At the top the spares are 7.7% of the standard-cell area.
+The top's registers are spread thinly over the spine and the north strip,
+so there the bound, not the cell count, sets the number of islands.
+
+Clocks and resets of spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each island's two flops hang on the clock of the register nearest to the
+island, joined to that clock's port net before the tree is built. The tree
+builder then balances them with the other registers of the domain, and a
+change that uses them leaves the tree as it is. In the partition 24
+islands are on ``core_clk`` and 3 on ``rx_clk`` (``spare_13``,
+``spare_14`` and ``spare_17`` in the receive region). At the top 47 are on
+``core_clk`` and 12 on ``ring_clk``. The top has no ``rxP_clk`` registers,
+so a new receive-side register goes into the partition, on one of its
+``rx_clk`` islands.
+
+With RESET_B tied low, an unused spare flop is held in reset, so its Q is 0
+from the first moment, it never toggles and no check sees it as unknown.
+A change that uses one joins RESET_B to the domain's synchronized reset
+net (or to the island's ``sg13g2_tiehi`` for a bit without reset), D to the
+new logic and Q to its loads. Hold is met at the fast corner in the usual
+way: the new bit's clock arrives with its neighbours', and where sign-off
+shows a hold miss on its input, the island's inverter pair or buffer goes
+into the data path as delay. Moving a spare flop to another clock means
+joining its CLK pin to a leaf net of that tree, and that leaf's load and
+arrival must then be signed off at both corners.
+
+Names
+~~~~~
+
+Every spare cell is named ``spare_NN_ROLE``, with the island's number and
+the role in the mix (``spare_20_inv0``, ``spare_07_flop1``, ``spare_03_lo2``
+for a tie cell). Tie nets are ``spare_NN_tieloK`` and ``spare_NN_tiehiK``.
+Seen from the top, a partition's spares are ``u_portP/spare_NN_ROLE``.
+Sign-off entries and the ``except`` list of a ``[frozen]`` table can name
+them all as ``spare_*``.
+
 Hazards
 -------
 
