@@ -135,15 +135,16 @@ eco-cedar_wbm:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-feeds-cedar_wbm
 
 # Give each partition's test controls a buffer chain of their own, and delay
-# the one transfer-ready input that reaches its partition too early
-ECO_SHIFT_DISTANCE ?= -100
+# the transfer-ready inputs, which reach their partitions too early
+ECO_SHIFT_DISTANCE ?= -300 -200 -200 -200
 eco-feeds-cedar_wbm:
 	@test -s $(TOP_RESULTS)/5_4_eco.odb || { echo "eco-feeds-cedar_wbm: no hold-repaired database, run make eco-cedar_wbm"; exit 1; }
 	@echo "eco-feeds-cedar_wbm: from $(TOP_RESULTS)/5_4_eco.odb"
 	ECO_ODB_IN=$(TOP_RESULTS)/5_4_eco.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_5_feeds.odb ECO_LAYERS=Metal2-TopMetal1 \
 	  ECO_FEED_CELL=sg13g2_buf_8 ECO_FEED_PITCH=350 ECO_FEED_OFFSET=10 ECO_FEED_PORTS="scan_en test_mode" \
 	  ECO_FEED_SLOTS="u_port0 u_port1 u_port2 u_port3" \
-	  ECO_SHIFT_PINS="u_port0/mac_xrdy_ready" ECO_SHIFT_DISTANCE=$(ECO_SHIFT_DISTANCE) \
+	  ECO_SHIFT_PINS="$(foreach slot,u_port0 u_port1 u_port2 u_port3,$(slot)/mac_xrdy_ready)" \
+	  ECO_SHIFT_DISTANCE="$(ECO_SHIFT_DISTANCE)" ECO_SHIFT_CELL=sg13g2_buf_2 \
 	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPORT_DIR=$(TOP_FLOW)/reports/ihp-sg13g2/cedar_wbm/base \
 	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco_feeds.tcl \
 	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log; exit 1; }

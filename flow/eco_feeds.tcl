@@ -156,14 +156,23 @@ foreach control $::env(ECO_FEED_PORTS) {
   }
 }
 
-# Move the transfer-ready input's buffer away from its partition pin
-# Flat timing found this input 0.003 ns before its minimum at u_port0, at the
-# fast corner under the flows' early input margin. 100 um more wire behind the
-# weak input buffer added 0.016 ns there and 0.070 ns at the slow corner. A
-# buffer added instead cost 0.106 ns at the slow corner, past the input's
-# 0.101 ns of setup margin, and a 160 um move cost 0.123 ns.
+# Move the transfer-ready inputs' buffers away from their partition pins, and
+# fix their cell
+# Flat timing found these inputs before their minimum at the fast corner under
+# the flows' early input margin, while the slow corner leaves little of their
+# budget. The cell is fixed so that repair elsewhere in the top cannot change
+# the delay: with the spare islands in place, repair gave all four buf_2
+# rather than buf_1, which reached every slot 0.05 ns earlier. With buf_2,
+# 200 um south left 12 to 22 ps at the fast corner and 78 to 96 ps of budget
+# at the slow one. u_port0 needs 300 um, since 250 um left it 4 ps. buf_1
+# with 100 um broke the slow budget by up to 0.13 ns.
+
+# ECO_SHIFT_DISTANCE gives one distance for every pin, or one for each.
+set shift_index 0
 foreach target $::env(ECO_SHIFT_PINS) {
   lassign [split $target /] slot pin_name
+  set distance [lindex $::env(ECO_SHIFT_DISTANCE) [expr {min($shift_index, [llength $::env(ECO_SHIFT_DISTANCE)] - 1)}]]
+  incr shift_index
   set pin [[$block findInst $slot] findITerm $pin_name]
   set driver NULL
   foreach iterm [[$pin getNet] getITerms] {
@@ -175,9 +184,12 @@ foreach target $::env(ECO_SHIFT_PINS) {
     error "eco feeds: $target is not driven by a buffer"
   }
   lassign [$driver getLocation] x y
-  $driver setLocation $x [expr {$y + int($::env(ECO_SHIFT_DISTANCE) * $dbu)}]
+  $driver setLocation $x [expr {$y + int($distance * $dbu)}]
+  if {[[$driver getMaster] getName] ne $::env(ECO_SHIFT_CELL)} {
+    $driver swapMaster [[ord::get_db] findMaster $::env(ECO_SHIFT_CELL)]
+  }
   lappend new_insts $driver
-  puts "eco feeds: $target driver [$driver getName] moved by $::env(ECO_SHIFT_DISTANCE) um"
+  puts "eco feeds: $target driver [$driver getName] moved by $distance um as $::env(ECO_SHIFT_CELL)"
 }
 
 # Legalize the new cells alone
