@@ -21,7 +21,7 @@ SCAN_CHAINS_cedar_wbm := core_clk core_clk core_clk core_clk rx0_clk rx1_clk rx2
 # Shift through every chain of a level: level, folder, netlists
 scan_shift_run = SCAN_NETLISTS="$(3)" SCAN_CLOCKS="$(CLOCKS_$(1))" \
 	SCAN_CHAIN_CLOCKS="$(SCAN_CHAINS_$(1))" SCAN_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
-	SCAN_MODELS="$(CHECK_MODELS)" SCAN_PNR="$(PNR_BATCH)" \
+	SCAN_MODELS="$(CHECK_MODELS)" SCAN_PNR="$(PNR_BATCH)" SCAN_SPARE_PREFIX="$(SPARE_PREFIX)" \
 	SCAN_SIM="$(call sim_check,scan_shift_tb,$(2)/files.f,$(2))" \
 	scripts/scan_shift.sh $(1) $(2)
 

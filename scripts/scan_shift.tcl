@@ -15,24 +15,36 @@ set clocks $::env(SCAN_CLOCKS)
 foreach clock $clocks {
   create_clock -name $clock -period 50 [get_ports $clock]
 }
+# Spare flops are left out, because they stay off the chains until a
+# metal-only change uses them.
+proc scan_counted { cell } {
+  if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    return 0
+  }
+  set prefix $::env(SCAN_SPARE_PREFIX)
+  return [expr {$prefix eq "" || ![regexp "(^|/)$prefix" [get_full_name $cell]]}]
+}
 set flop_counts {}
 set clocked 0
 foreach clock $clocks {
   set count 0
+  set spares 0
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-    if {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    if {[scan_counted $cell]} {
       incr count
+    } elseif {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      incr spares
     }
   }
   lappend flop_counts $count
   incr clocked $count
-  puts "scan-shift: $clock clocks $count flops"
+  puts "scan-shift: $clock clocks $count flops and $spares spare flops"
 }
 
 # Every flop must sit behind one of the listed clocks
 set flops 0
 foreach cell [all_registers -edge_triggered -cells] {
-  if {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+  if {[scan_counted $cell]} {
     incr flops
   }
 }
