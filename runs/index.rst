@@ -8,10 +8,10 @@ not reached or the figure was not measured in that run.
 
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
-with. The partition's rows come from runs 14, which every later run of
-the partition matched. The top's rows come from the sign-off run with
-``--record`` that followed the release run of runs 18 on the same layouts,
-which runs 21 matched.
+with. Its rows for both levels and for the metal-only rehearsal
+(``wbm_port_metal_eco``) come from the ``--record`` runs of runs 23, since
+the spare cells moved the cell area and slack that runs 14 and 18 had
+recorded. The release runs of runs 23 matched them.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +256,23 @@ which runs 21 matched.
      - -
      - 0
      - 446,361 and 217,545 um2 of cells
+   * - Spare islands at both levels and the metal-only change stage, in parts (22)
+     - both
+     - 5e75368, b149caf
+     - GDS, sign-off without DRC, bench and mutants, rehearsal
+     - +0.424 and +1.242
+     - 0
+     - +0.054 and +0.106
+     - -
+     - -
+     - 453,791 and 244,906 um2 of cells
+   * - Release 1.2, make signoff with the extra DRC rules, each level at the release bars, and the rehearsal's sign-off (23)
+     - both
+     - a8544d3
+     - GDS, whole sign-off of both levels twice and of the rehearsal, flat in three modes
+     - +0.424 and +1.242 (flat +0.406)
+     - 0
+     - +0.054 and +0.106 (flat +0.036)
+     - -
+     - 0
+     - 453,791 and 244,906 um2 of cells
