@@ -155,7 +155,8 @@ a finding stays open until the test or run that covers it passes.
        um, to be replaced by the first synthesis times 1.2.
      - Placement of the partition from its first synthesis, with the
        utilization script in CI.
-     - passes: 51.7% after placement, checked in CI
+     - passes: 53.2% after placement with the spare islands (runs 22),
+       checked in CI
    * - 12
      - The top has no ``rx_clk`` registers, so the partition's hold arcs
        at ``mac_rx_*`` include its receive-tree insertion. The top then

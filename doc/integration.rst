@@ -379,11 +379,12 @@ figure and run.
   top that skips the stage misses their budget at ``u_port0``. Change both
   controls only while the clocks are stopped, which is the usual practice
   for them.
-- The same stage moves the input buffer of ``mac0_xrdy_ready`` 100 um from
-  ``u_port0``'s pin, which gives the input 0.013 ns above its minimum under
-  the flows' early input margin and leaves 0.031 ns of its budget at the
-  slow corner (runs 17). Keep the wire between that buffer and the pin if
-  the west edge is changed.
+- The same stage moves the input buffer of each ``macP_xrdy_ready`` away
+  from its partition's pin (300 um for ``u_port0``, 200 um for the others)
+  and fixes it as ``sg13g2_buf_2``. That gives the inputs 12 to 22 ps above
+  their minimum under the flows' early input margin and leaves 78 to 109
+  ps of their budget at the slow corner (runs 23). Keep those buffers and
+  wires if the west edge is changed.
 - The top is built against the partition's abstract and not against its
   budgets, so a budget is met by the layout and not by construction. Any
   rebuild of the top must be followed by flat timing (``make flat-modes``).

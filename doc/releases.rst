@@ -27,3 +27,10 @@ into an empty build folder, as its notes describe.
      - `release_1.1.rst <release_1.1.rst>`_
      - Every reset specified and tested alone, and the surviving mutants
        tested or proved. The RTL and layouts are those of 1.0.
+   * - 1.2
+     - a8544d3
+     - runs 22 and 23
+     - `release_1.2.rst <release_1.2.rst>`_
+     - Spare-cell islands at both levels and a metal-only change stage,
+       rehearsed and signed off on the partition. The RTL is that of 1.0,
+       and both layouts are new.
