@@ -14,7 +14,20 @@ METAL_ECO_FLOW_cedar_wbm = $(TOP_FLOW)
 METAL_ECO_MAKE_wbm_port = $(PORT_MAKE)
 METAL_ECO_MAKE_cedar_wbm = $(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds
 
-# Run the edit, then write the final database, DEF, netlist, SPEF and GDS
+# Views of the changed level, each corner in a session of its own
+METAL_ECO_LEFS_wbm_port = $(PORT_LEFS)
+METAL_ECO_LEFS_cedar_wbm = $(TOP_LEFS)
+METAL_ECO_SDC_wbm_port = $(PORT_SDC)
+METAL_ECO_SDC_cedar_wbm = $(TOP_SDC)
+METAL_ECO_LIBS_wbm_port_slow = $(PORT_LIBS_slow)
+METAL_ECO_LIBS_wbm_port_typ = $(PORT_LIBS_typ)
+METAL_ECO_LIBS_wbm_port_fast = $(PORT_LIBS_fast)
+METAL_ECO_LIBS_cedar_wbm_slow = $(TOP_VIEW_LIBS_slow)
+METAL_ECO_LIBS_cedar_wbm_typ = $(TOP_VIEW_LIBS_typ)
+METAL_ECO_LIBS_cedar_wbm_fast = $(TOP_VIEW_LIBS_fast)
+
+# Run the edit, then write the final database, DEF, netlist, SPEF and GDS,
+# and the level's timing views and abstract
 define metal_eco_rule
 .PHONY: metal-eco-$(1)
 metal-eco-$(1):
@@ -42,6 +55,19 @@ metal-eco-$(1):
 	$$(METAL_ECO_MAKE_$(1)) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
 	cd $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) && \
 	  cp 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/
+	@for corner in slow typ fast; do \
+	  echo "metal-eco-$(1): $$$$corner view"; \
+	  case $$$$corner in slow) libs="$$(METAL_ECO_LIBS_$(1)_slow)";; typ) libs="$$(METAL_ECO_LIBS_$(1)_typ)";; \
+	    fast) libs="$$(METAL_ECO_LIBS_$(1)_fast)";; esac; \
+	  VIEW_CELL=$(1) VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" \
+	  VIEW_LEFS="$$(METAL_ECO_LEFS_$(1))" VIEW_ODB=$$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_final.odb \
+	  VIEW_SDC=$$(METAL_ECO_SDC_$(1)) VIEW_SPEF=$$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/6_final.spef \
+	  VIEW_DIR=$$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT) \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/views.tcl \
+	    > $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/views_$$$$corner.log; exit 1; }; \
+	  test -s $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/$(1)_$$$$corner.lib || { echo "metal-eco-$(1): no $$$$corner view"; exit 1; }; \
+	done
 	@echo "metal-eco-$(1): wrote $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)"
 endef
 $(foreach level,wbm_port cedar_wbm,$(eval $(call metal_eco_rule,$(level))))
