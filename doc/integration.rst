@@ -345,8 +345,9 @@ level's final database in the build folder. It reads the whole edit before
 it changes anything, moves the pins, destroys the wires of the nets whose
 pins changed and routes them again incrementally, globally and then in
 detail. Every other wire, the fill and the cells stay as they are. It
-writes the final database, DEF, netlist, SPEF and GDS to
-``build/flow/LEVEL/metal_eco/``. The base layout is left as it is.
+writes the final database, DEF, netlist, SPEF and GDS, and the level's
+timing views and LEF abstract, to ``build/flow/LEVEL/metal_eco/``. The
+base layout is left as it is.
 
 The stage refuses the edit, and changes nothing, where it names a cell that
 the layout lacks (which would add one), uses a cell whose name does not

@@ -28,6 +28,9 @@ What changed since 1.1
   Its own sign-off configuration, ``signoff/wbm_port_metal_eco.toml``,
   keeps the routed partition's base layers, logic, ports, pins, pin order
   and outline frozen.
+- After the sign-off inputs, commit 66c88cd made the stage write the changed
+  level's timing views and abstract as well. On the rehearsal it gives the
+  same DEF and netlist as those signed off in runs 23.
 - The partition's checks moved to ``signoff/wbm_port.checks.toml``, which
   both partition configurations include.
 - ``doc/spare_cells.rst`` is generated from the final layouts, and the

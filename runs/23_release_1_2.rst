@@ -225,6 +225,13 @@ and signed the result off as a whole run with the kit's extra DRC rules:
    * - DRC, LVS, equivalence with the synthesized netlist and the RTL
      - clean, clean, 4,153 of 4,153 registers proved
 
+Commit 66c88cd, after the release, made the stage write the changed level's
+timing views and abstract too. Run again on the routed partition of the
+working build (the same layout), it gave a DEF and netlist byte-identical
+to the ones signed off here, the same LEF abstract as the base partition
+and the same mean clock insertion (0.634 ns on ``core_clk`` at the fast
+corner).
+
 The run wrote the rehearsal's figures to ``runs/signoff.csv`` under
 ``wbm_port_metal_eco``, as a record of its own. The rehearsal's layout is
 not the release's, and the top takes the base partition.
