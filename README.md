@@ -89,9 +89,9 @@ synthesis and placement of the partition with its constraint, supply and
 floorplan rule checks, equivalence of the placed netlist with the RTL, the
 early sign-off of both levels, and the bad cases of the floorplan rule
 check, its spare-flop rule and the spare table. A local run of `.ci/run`
-with an empty HOME took 7 minutes 30 seconds (450 s, 11 of 11 passing) at
-commit a8544d3 while a sign-off ran beside it, within the 20 minutes that
-CI aims at.
+with an empty HOME took 7 minutes 36 seconds (456 s, 11 of 11 passing) on
+an otherwise idle machine at commit bef7d3b, within the 20 minutes that CI
+aims at.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
