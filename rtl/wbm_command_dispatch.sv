@@ -59,6 +59,11 @@ module wbm_command_dispatch
     end
   end
 
+  // A write quota over 8 is served as 8, the most pages that an
+  // exchange's page map holds; 0 passes on and is rejected by the partition.
+  logic [3:0] quota_served;
+  assign quota_served = cmd_quota[3] ? 4'd8 : cmd_quota;
+
   // Load the fields whenever cmd_ready is high, so that cmd_valid does
   // not reach the enable of the whole bus.
   always_ff @(posedge clk) begin
@@ -67,7 +72,7 @@ module wbm_command_dispatch
       port_oxid <= cmd_oxid;
       port_sid <= cmd_sid;
       port_len <= cmd_len;
-      port_quota <= cmd_quota;
+      port_quota <= quota_served;
       port_rxid <= cmd_rxid;
     end
   end
