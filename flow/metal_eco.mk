@@ -4,7 +4,7 @@
 # a flow variant beside the base one, so the base layout stays as it is.
 METAL_ECO_VARIANT := metal_eco
 METAL_ECO_EDIT_wbm_port ?= $(ROOT)/tests/cases/metal_eco/rehearsal.edit
-METAL_ECO_EDIT_cedar_wbm ?=
+METAL_ECO_EDIT_cedar_wbm ?= $(ROOT)/flow/cedar_wbm/quota_clamp.edit
 METAL_ECO_LAYERS_wbm_port := Metal2-Metal5
 METAL_ECO_LAYERS_cedar_wbm := Metal2-TopMetal1
 METAL_ECO_ADJUST_wbm_port := Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15
@@ -25,6 +25,10 @@ METAL_ECO_LIBS_wbm_port_fast = $(PORT_LIBS_fast)
 METAL_ECO_LIBS_cedar_wbm_slow = $(TOP_VIEW_LIBS_slow)
 METAL_ECO_LIBS_cedar_wbm_typ = $(TOP_VIEW_LIBS_typ)
 METAL_ECO_LIBS_cedar_wbm_fast = $(TOP_VIEW_LIBS_fast)
+
+# Sign-off constraints for the timing through the used spares, in func
+METAL_ECO_TIMING_SDC_wbm_port := $(ROOT)/constraints/wbm_port.sdc
+METAL_ECO_TIMING_SDC_cedar_wbm := $(ROOT)/constraints/cedar_wbm.sdc
 
 # Run the edit, then write the final database, DEF, netlist, SPEF and GDS,
 # and the level's timing views and abstract
@@ -67,6 +71,18 @@ metal-eco-$(1):
 	    > $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/views_$$$$corner.log 2>&1 \
 	    || { tail -20 $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/views_$$$$corner.log; exit 1; }; \
 	  test -s $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/$(1)_$$$$corner.lib || { echo "metal-eco-$(1): no $$$$corner view"; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	  case $$$$corner in slow) libs="$$(METAL_ECO_LIBS_$(1)_slow)"; check=max;; fast) libs="$$(METAL_ECO_LIBS_$(1)_fast)"; check=min;; esac; \
+	  TIMING_CORNER=$$$$corner TIMING_CHECK=$$$$check TIMING_LIBS="$$$$libs" TIMING_LEFS="$$(METAL_ECO_LEFS_$(1))" \
+	  TIMING_ODB=$$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_final.odb \
+	  TIMING_SDC=$$(METAL_ECO_TIMING_SDC_$(1)) TIMING_MODE=func TIMING_SPARE_PREFIX=$(SPARE_PREFIX) \
+	  TIMING_SPEF=$$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/6_final.spef \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/metal_eco_timing.tcl \
+	    > $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/metal_eco_timing_$$$$corner.txt 2>&1; \
+	  status=$$$$?; grep -h "^metal-eco timing: .*worst\|FLW-098[678]" $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/metal_eco_timing_$$$$corner.txt; \
+	  if [ $$$$status -ne 0 ] || ! grep -q "^metal-eco timing: .*worst slack" $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/metal_eco_timing_$$$$corner.txt; then \
+	    echo "metal-eco-$(1): timing through the used spares failed at the $$$$corner corner"; exit 1; fi; \
 	done
 	@echo "metal-eco-$(1): wrote $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)"
 endef
