@@ -45,6 +45,9 @@ include tools/tools.mk
 # spare islands as placed
 -include scripts/spare_table.mk
 
+# layouts against release 1.2's
+-include scripts/layout_digest.mk
+
 # proofs of the restart-pointer mutants
 -include scripts/flush_proofs.mk
 
