@@ -130,7 +130,7 @@ Every figure below comes from runs 23 at commit a8544d3.
    * - Spare islands
      - every register within 200 um
      - partition 27 islands, 513 cells, 8,181 um2, farthest register
-       178.5 um; top 59 islands, 1,121 cells, 17,877 um2, 148.1 um
+       178.5 um; top 59 islands, 1,121 cells, 17,877 um2, 143.4 um
      - none
    * - Partition utilization after placement
      - 52% +- 2
@@ -187,7 +187,7 @@ Known limits and listed misses
   been made yet, and its sign-off would leave ``logic`` out of the
   ``[frozen]`` table and compare the layout with the resynthesized
   netlist.
-- At the top the spares take 7.7% of the standard-cell area, because the
+- At the top the spares take 7.3% of the standard-cell area, because the
   top's registers are spread thinly and the reach bound sets the count.
 - Sign-off holds ``scan_en`` and ``test_mode`` constant in both of its
   modes, so only the project's flat timing in the flows' mode times them.

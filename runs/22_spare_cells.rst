@@ -75,6 +75,10 @@ Islands as placed
      - 47 ``core_clk``, 12 ``ring_clk``
      - 148.1 um
 
+The top's 148.1 um above is in no kept log of this run. The release
+layouts of runs 23 give 143.4 um, and the table in ``doc/spare_cells.rst``
+is that run's output.
+
 The partition's floorplan rule check read 53.2% utilization after
 placement (52.1% in runs 21), with 4,153 scan flops on the chains and 54
 spare flops off them:

@@ -174,7 +174,7 @@ Project scripts and hand-off
    all: 1542 passed, 0 failed, 0 tables unread
    PASS ring_clk: the chains hold 229 flops, as many as the netlist
    spare table: wbm_port: 27 islands, 513 cells, 8181 um2, farthest register 178.5 um
-   spare table: cedar_wbm: 59 islands, 1121 cells, 17877 um2, farthest register 148.1 um
+   spare table: cedar_wbm: 59 islands, 1121 cells, 17877 um2, farthest register 143.4 um
    metal-eco-bad: both bad edits refused
    ir-report: 6 passed, 0 failed
    one-abstract: 29 passed, 0 failed

@@ -42,7 +42,7 @@ routed top, and beside it its cells with the spare islands highlighted.
 | Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.126%, top 0.094%, sum 0.219% (VDD) | runs 23, a8544d3 |
 | Power, typical workload | none | partition 25.1 mW, top 117.1 mW | runs 23, a8544d3 |
 | DRC and LVS | clean | both levels and the rehearsal clean, the kit's extra rules included | runs 23, a8544d3 |
-| Spare islands, reach | every register within 200 um of an island | partition 27 islands, 178.5 um; top 59 islands, 148.1 um (`doc/spare_cells.rst`) | runs 23, a8544d3 |
+| Spare islands, reach | every register within 200 um of an island | partition 27 islands, 178.5 um; top 59 islands, 143.4 um (`doc/spare_cells.rst`) | runs 23, a8544d3 |
 | Metal-only rehearsal | SIGNOFF PASS with base layers, logic, ports, pins, pin order and outline frozen | SIGNOFF PASS, 31 checks; 0 cells added, removed, resized or moved, 4 nets rerouted, setup and hold as the base partition | runs 23, a8544d3 |
 | Line and branch coverage | 90% | partition 99.4% and 99.3%; top 99.1% and 98.9% (all RTL) | runs 23, a8544d3 |
 | Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 18 of 20 (28 of 30 at the release bars, without the extra bench); top 30 of 30 and 18 of 20 | runs 23, a8544d3 |
@@ -198,7 +198,7 @@ Open:
 - A register added by a metal-only change joins no scan chain. Only a
   change that keeps the function has been rehearsed; a functional one
   would leave `logic` out of the `[frozen]` table and compare the layout
-  with the resynthesized netlist. At the top the spares take 7.7% of the
+  with the resynthesized netlist. At the top the spares take 7.3% of the
   standard-cell area, because the reach bound, not the cell count, sets
   their number there.
 - In shift mode the flat run has no removal check to time: with the
