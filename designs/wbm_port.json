@@ -87,7 +87,8 @@
       "+test=reset_core +seed=6",
       "+test=reset_rx +seed=7",
       "+test=reset_mid +seed=9",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=quota +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

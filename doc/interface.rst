@@ -263,7 +263,7 @@ Command and reports, north, on ``core_clk``
    * - ``cmd_quota``
      - in
      - 4
-     - page quota, 1 to 8
+     - page quota, 1 to 15
    * - ``cmd_rxid``
      - in
      - 6
@@ -501,6 +501,10 @@ ports, all on ``core_clk``, are:
      - 5
      - chains 0 to 3 on ``core_clk``, chain 4 on ``rx_clk``
 
+The partition itself still answers a write with ``cmd_quota`` over 8 with
+REJECT. The top loads 8 into the partition's ``cmd_quota`` for a quota of 9
+to 15, so a partition in the top never sees one.
+
 A grant is one to ``alloc_count`` pages on consecutive cycles, the last with
 ``alloc_gnt_last``. ``alloc_req`` falls in the cycle after the last grant
 is seen and stays low for at least one cycle.
@@ -634,10 +638,12 @@ Write command
 
 A write command for port P takes the lowest free exchange index below
 ``EXCHANGES`` (16) as its RX_ID and is answered with ACCEPT. A write with
-``cmd_len`` 0, ``cmd_quota`` 0 or over 8, or with no free index, is
-answered with REJECT. Every rejected command (write, abort or unknown op)
-is counted in REJECTS. The exchange then asks for its first burst. An
-exchange counts in ACTIVE from its ACCEPT until its DONE or ABORT_DONE.
+``cmd_quota`` 9 to 15 is accepted and served exactly as one with quota 8,
+the most pages that an exchange's page map holds. A write with ``cmd_len``
+0, ``cmd_quota`` 0, or no free index is answered with REJECT. Every
+rejected command (write, abort or unknown op) is counted in REJECTS. The
+exchange then asks for its first burst. An exchange counts in ACTIVE from
+its ACCEPT until its DONE or ABORT_DONE.
 
 Bursts
 ~~~~~~

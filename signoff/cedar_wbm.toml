@@ -97,7 +97,7 @@ fails = "bench"
 # Release 1.2's answer to a write quota over 8, a reject, must fail the
 # testbench's quota run.
 [[fault]]
-patch = "rtl/patches/release_1_2_quota.patch"
+patch = "tests/cases/quota_reject_over_8.patch"
 fails = "bench"
 
 # The burst-start run lands 1 MiB on one exchange, which takes about 40 s of

@@ -262,7 +262,7 @@ class wbm_ref_model;
     c.rxid = rxid;
     c.cycle = cycle;
     if (op == OP_WRITE) begin
-      if (len == 0 || quota == 0 || quota > 8) begin
+      if (len == 0 || quota == 0) begin
         c.may_reject = 1;
         c.x = given;
       end else begin
@@ -287,6 +287,9 @@ class wbm_ref_model;
         x = given;
         if (x == null)
           x = new(p, oxid, sid, len, quota);
+
+        // serve a quota over 8 as 8
+        x.quota = (quota > 8) ? 8 : quota;
         x.pending_cycle = cycle;
         x.first_request = 1;
         c.x = x;
@@ -697,8 +700,8 @@ class wbm_ref_model;
         end
       end else begin
         if (!c.may_reject) begin
-          fail($sformatf("port %0d REJECT for a command that must be accepted (op %0d oxid %04h)",
-                         p, c.op, c.oxid));
+          fail($sformatf("port %0d REJECT for a command that must be accepted (op %0d oxid %04h len %0d quota %0d)",
+                         p, c.op, c.oxid, c.len, c.quota));
           return;
         end
         if (oxid !== c.oxid || rxid != ((c.op == OP_ABORT) ? c.rxid : 0))

@@ -12,6 +12,7 @@
       "reset_mid": return 600.0;
       "registers": return 300.0;
       "far_burst": return 3000.0;
+      "quota": return 400.0;
       default: return 10.0;
     endcase
   endfunction
@@ -94,6 +95,12 @@
   initial begin
     wait_test("far_burst");
     directed_far_burst();
+    end_test();
+  end
+
+  initial begin
+    wait_test("quota");
+    test_quota();
     end_test();
   end
 
@@ -452,7 +459,7 @@
     void'(new_write(2, 4096, 1));
     queue_command(OP_WRITE, 3, 16'h1111, 24'h010203, 0, 1, 0, null);
     queue_command(OP_WRITE, 3, 16'h2222, 24'h010203, 100, 0, 0, null);
-    queue_command(OP_WRITE, 3, 16'h3333, 24'h010203, 100, 9, 0, null);
+    queue_command(OP_WRITE, 3, 16'h3333, 24'h010203, 0, 12, 0, null);
     queue_command(2, 3, 16'h4444, 24'h010203, 100, 1, 0, null);
     queue_command(3, 0, 16'h5555, 24'h010203, 100, 1, 0, null);
     queue_command(OP_ABORT, 3, 16'h6666, 0, 0, 0, 5, null);
