@@ -367,6 +367,45 @@ check compares the changed layout. A changed partition is one layout for
 all four slots: the top then takes its new GDS and views, and its own
 layout does not change. Flat timing (``make flat-modes``) must follow.
 
+Release 1.3 makes the first functional change this way, at the top: a
+write quota over 8 is served as 8 (interface specification, section Write
+command). The top's layout is built in two steps, both inside
+``make layout-cedar_wbm`` and ``make signoff``:
+
+#. The base top is built from release 1.2's RTL. ``rtl/`` holds the
+   changed function, and ``rtl/patches/release_1_2_quota.patch`` takes the
+   change back out of a copy in ``build/base_rtl/cedar_wbm``, which
+   ``make synth-cedar_wbm_base`` synthesizes. Placement, routing and the ECO
+   stages then run as before and write ``build/flow/cedar_wbm/base_final/``.
+   ``make base-check`` compares that DEF, netlist, SPEF and GDS (with the
+   GDS dates zeroed), and the partition's layout and views, with release
+   1.2's, listed in ``runs/release_1_2_layouts.sha256``.
+#. The metal-only stage applies ``flow/cedar_wbm/quota_clamp.edit`` to the
+   base top and reports the timing through every used spare at the slow
+   corner (setup) and the fast corner (hold), in func. The changed top and
+   its views become ``build/flow/cedar_wbm/final/`` and
+   ``build/flow/cedar_wbm/views/``, which sign-off, flat timing and the
+   hand-off read.
+
+The change takes five cells of island ``spare_49``, the nearest to the
+command dispatch's quota registers and to the input buffers of
+``cmd_quota``: two inverters and two NOR2 clear bits 0 and 1 while
+``cmd_quota[3]`` is set, and the multiplexer clears bit 2, its ``A1``
+input left on the island's own low tie. Each output takes the place of
+the input buffer's net at the register's load multiplexer, so the held
+value is the clamped one. The picture ``doc/images/cedar_wbm_change.png``
+shows the island and the new wires. The top's sign-off configuration
+keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+against the base top and leaves ``logic`` out, because the function
+changes. ``equiv`` compares the changed layout with the synthesis of the
+RTL as it stands.
+
+You receive a top GDS whose base layers are release 1.2's: only the
+metal and via masks listed in the release notes change. The partition is
+release 1.2's, its GDS, views and abstract unchanged, in all four slots.
+The partition still rejects a quota over 8 on its own port, but the top no
+longer sends one.
+
 Known limits and open items
 ---------------------------
 

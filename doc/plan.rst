@@ -904,6 +904,16 @@ Seen from the top, a partition's spares are ``u_portP/spare_NN_ROLE``.
 Sign-off entries and the ``except`` list of a ``[frozen]`` table can name
 them all as ``spare_*``.
 
+Changes made on spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 serves a write quota over 8 as 8 with five cells of the top's
+island ``spare_49``, the nearest to the command dispatch's quota
+registers: two inverters and two NOR2 for bits 0 and 1 and the
+multiplexer for bit 2. The other 14 cells of that island and the other 58
+islands of the top, and every island of the partition, are free. The
+table in Spare cells as placed lists the used cells by change.
+
 Hazards
 -------
 
@@ -1000,7 +1010,7 @@ test pins. The outlines are fixed with it:
        the 300 um spine and the free-list strip
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test, which its commit and the run record name. One change has
+failing test, which its commit and the run record name. Two changes have
 been made since:
 
 .. list-table::
@@ -1014,6 +1024,15 @@ been made since:
        does not hold back (commit 37e3d91) failed on every port: the flush
        beat carried the next beat's address.
      - The buffer-write address changes only with a beat.
+   * - 1c425dc
+     - Release 1.3's change of the interface specification: a write with
+       ``cmd_quota`` 9 to 15 is served as one with quota 8 instead of being
+       rejected (runs 24).
+     - The command dispatch loads 8 into ``port_quota`` while
+       ``cmd_quota[3]`` is set. The top's layout keeps release 1.2's base
+       layers, built from the RTL with ``rtl/patches/release_1_2_quota.patch``
+       applied, and the change is made on spare cells by the metal-only
+       stage (section Spare cells).
 
 Synthesis of the changed RTL gave 17,181 cells against 18,877, and the
 placed cells fell to 413,064 um2, which put the partition of 627.48 um at
