@@ -250,3 +250,26 @@ the interface was changed for it.
      - Ownership model, and the errors run's aborts with a wrong OX_ID and
        a wrong S_ID.
      - passes: errors run
+
+The review of release 1.2 found one more case, in its documents.
+
+.. list-table:: From the review of release 1.2
+   :header-rows: 1
+   :widths: 4 30 8 30 22 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 18
+     - The spare table generated in the release run gave the top's
+       farthest register as 143.4 um and the spares' share as 7.3%, while
+       the README, the release notes, the plan and the run record quoted
+       148.1 um and 7.7%, figures of no kept log.
+     - low
+     - Every document quotes the table that the release run generates,
+       which names the run's commit.
+     - The release 1.3 run, which writes ``doc/spare_cells.rst`` again.
+     - passes: runs 26, the same figures in every document
