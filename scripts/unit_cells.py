@@ -54,11 +54,14 @@ PARTITION_SLOTS = 4
 # Groups of cells that no RTL unit holds
 CLOCK_TREES = "clock trees"
 PORTS = "port buffers"
+SPARES = "spare cells"
 GROUP_FUNCTIONS = {
     CLOCK_TREES: "clock buffers that layout builds from each clock pin",
     PORTS: "buffers between die ports and partition pins",
+    SPARES: "spare islands for metal-only changes, used or free",
 }
 CLOCK_CELL = re.compile(r"^(clkbuf_|clkload|rx_input_clock_|u_port\d+_clock_delay_)")
+SPARE_CELL = re.compile(r"^spare_\d+_")
 
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
 MEMORY = re.compile(r"^RM_IHPSG13_")
@@ -183,7 +186,9 @@ def assign_units(level, units, ports, instances, aliases, directions):
         kind[instance] = cell
         if cell == PARTITION:
             continue
-        if CLOCK_CELL.match(instance):
+        if SPARE_CELL.match(instance):
+            label[instance] = SPARES
+        elif CLOCK_CELL.match(instance):
             label[instance] = CLOCK_TREES
         elif "." in instance:
             unit = next((unit for unit in unit_list if instance.startswith(f"{unit}.")), None)
@@ -299,10 +304,13 @@ def main():
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
     layouts = {level: args.build / f"flow/{level}/final/6_final.def" for level in FUNCTIONS}
+    # The top's layout is built from the synthesis of its base layers, where
+    # there is one
+    base_synth = args.build / "synth/cedar_wbm_base/synth.v"
     netlists = {
         ("wbm_port", "synthesis"): args.partition_synth or args.build / "synth/wbm_port/synth.v",
         ("wbm_port", "final"): args.partition_final or args.build / "flow/wbm_port/final/6_final.v",
-        ("cedar_wbm", "synthesis"): args.top_synth or args.build / "synth/cedar_wbm/synth.v",
+        ("cedar_wbm", "synthesis"): args.top_synth or (base_synth if base_synth.is_file() else args.build / "synth/cedar_wbm/synth.v"),
         ("cedar_wbm", "final"): args.top_final or args.build / "flow/cedar_wbm/final/6_final.v",
     }
 
@@ -358,7 +366,7 @@ def main():
     for level, title in (("wbm_port", "Port partition ``wbm_port``"), ("cedar_wbm", "Top ``cedar_wbm``")):
         synth, final = counts[level, "synthesis"], counts[level, "final"]
         rows = []
-        for unit in list(FUNCTIONS[level]) + [CLOCK_TREES, PORTS]:
+        for unit in list(FUNCTIONS[level]) + [CLOCK_TREES, PORTS, SPARES]:
             function = FUNCTIONS[level].get(unit) or GROUP_FUNCTIONS[unit]
             name = f"``{unit}``" if unit.startswith("u_") else unit
             memories = max(synth[1][unit], final[1][unit])
