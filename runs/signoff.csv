@@ -10,11 +10,11 @@ cedar_wbm,exceptions,12
 cedar_wbm,hold_slack_ns,0.106264
 cedar_wbm,max_delays_ns,108.936
 cedar_wbm,period_ns,9.524
-cedar_wbm,power_mw,117.099
+cedar_wbm,power_mw,117.034
 cedar_wbm,setup_slack_ns,1.24227
-cedar_wbm,synth_cells,6453
+cedar_wbm,synth_cells,6275
 cedar_wbm,timed_endpoints,10266
-cedar_wbm,wire_length_um,2.35544e+06
+cedar_wbm,wire_length_um,2.3558e+06
 wbm_port,bench_cycles,18398
 wbm_port,bench_header_cycles,8
 wbm_port,bench_land_cycles,265
@@ -26,7 +26,7 @@ wbm_port,exceptions,10
 wbm_port,hold_slack_ns,0.053591
 wbm_port,max_delays_ns,68.936
 wbm_port,period_ns,9.524
-wbm_port,power_mw,25.0827
+wbm_port,power_mw,25.0734
 wbm_port,setup_slack_ns,0.423626
 wbm_port,synth_cells,17181
 wbm_port,timed_endpoints,20668
@@ -42,7 +42,7 @@ wbm_port_metal_eco,exceptions,10
 wbm_port_metal_eco,hold_slack_ns,0.053591
 wbm_port_metal_eco,max_delays_ns,68.936
 wbm_port_metal_eco,period_ns,9.524
-wbm_port_metal_eco,power_mw,25.0835
+wbm_port_metal_eco,power_mw,25.0741
 wbm_port_metal_eco,setup_slack_ns,0.423626
 wbm_port_metal_eco,synth_cells,17181
 wbm_port_metal_eco,timed_endpoints,20668
