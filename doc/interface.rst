@@ -589,7 +589,8 @@ where noted.
      - REJECTS
      - RO
      - 0
-     - commands rejected
+     - commands answered with REJECT (section Write command); a write with
+       quota 9 to 15 is served and not counted
 
 .. list-table:: Top registers (block 4)
    :header-rows: 1

@@ -34,3 +34,11 @@ into an empty build folder, as its notes describe.
      - Spare-cell islands at both levels and a metal-only change stage,
        rehearsed and signed off on the partition. The RTL is that of 1.0,
        and both layouts are new.
+   * - 1.3
+     - 5aa286e
+     - runs 24 to 26
+     - `release_1.3.rst <release_1.3.rst>`_
+     - A write quota over 8 is served as 8. The RTL changes in the command
+       dispatch, and the top's layout changes on the metal and via layers
+       alone, on five spare cells over release 1.2's base layers. The
+       partition is release 1.2's.

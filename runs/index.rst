@@ -9,9 +9,9 @@ not reached or the figure was not measured in that run.
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
 with. Its rows for both levels and for the metal-only rehearsal
-(``wbm_port_metal_eco``) come from the ``--record`` runs of runs 23, since
-the spare cells moved the cell area and slack that runs 14 and 18 had
-recorded. The release runs of runs 23 matched them.
+(``wbm_port_metal_eco``) come from the ``--record`` runs of runs 26, which
+moved only the power, the top's wire length and the top's synthesis count
+from runs 23's. The release runs of runs 26 matched them.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +270,36 @@ recorded. The release runs of runs 23 matched them.
      - both
      - a8544d3
      - GDS, whole sign-off of both levels twice and of the rehearsal, flat in three modes
+     - +0.424 and +1.242 (flat +0.406)
+     - 0
+     - +0.054 and +0.106 (flat +0.036)
+     - -
+     - 0
+     - 453,791 and 244,906 um2 of cells
+   * - Write quota over 8 served as 8: specification, model and the quota run (24)
+     - both
+     - 1c425dc, 8f9415f
+     - RTL bench, coverage, mutants, faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - The quota change on the top's spare metal, in parts (25)
+     - ``cedar_wbm``
+     - b414aa2, 00e7ebf
+     - base top again, metal-only change, sign-off without bench and DRC
+     - +2.058 through the new cells
+     - 0
+     - +0.222 through the new cells
+     - -
+     - 0 (router)
+     - -
+   * - Release 1.3, make signoff with the extra DRC rules, each level at the release bars, and the rehearsal's sign-off (26)
+     - both
+     - 5aa286e
+     - GDS with the top's metal-only change, whole sign-off of both levels twice and of the rehearsal, flat in three modes
      - +0.424 and +1.242 (flat +0.406)
      - 0
      - +0.054 and +0.106 (flat +0.036)

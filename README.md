@@ -11,41 +11,48 @@ partition, `wbm_port`, hardened once and placed four times.
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 <img src="doc/images/cedar_wbm_spares.png" width="360" alt="The top's cells with its 59 spare islands highlighted in the spine and the north strip">
 
-Release 1.2 hands over both levels, signed off, with spare cells designed
-into both and a metal-only change stage rehearsed on them. Its sign-off
-inputs are those of commit a8544d3, and its figures come from runs 23:
-from a clean checkout of that commit into an empty build folder, `make
-signoff` rebuilt both levels from the RTL, gave each a SIGNOFF PASS with
-the kit's extra DRC rules and passed every one of the project's own
+Release 1.3 hands over both levels, signed off, with one change of
+function made on the top's metal and via layers alone: a write with a
+quota of 9 to 15 is now served as one with quota 8 instead of being
+rejected. Its sign-off inputs are those of commit 5aa286e, and its figures
+come from runs 26: from a clean checkout of that commit into an empty
+build folder, `make signoff` built the partition, the top's base layers
+from release 1.2's RTL and the changed top, gave each level a SIGNOFF PASS
+with the kit's extra DRC rules and passed every one of the project's own
 scripts. Each level then had a SIGNOFF PASS at the release bars on the
-same build, and the rehearsal's change on the routed partition had a
-SIGNOFF PASS of its own with the base layers and logic frozen. The RTL is
-that of releases 1.0 and 1.1, and both layouts are new. The picture is the
-routed top, and beside it its cells with the spare islands highlighted.
+same build, the top's with its base layers, ports, pins, pin order and
+outline frozen against release 1.2's, and the partition's metal-only
+rehearsal passed again. The partition and the top's base layers are
+release 1.2's, byte for byte apart from the GDS dates. The pictures are
+the routed top, its cells with the spare islands highlighted, and the
+change: the five cells of island `spare_49` and their new wires.
 [doc/releases.rst](doc/releases.rst) lists the releases.
+
+<img src="doc/images/cedar_wbm_change.png" width="360" alt="Island spare_49 in the top's north strip, highlighted, with the five new wires of the quota change running to the command dispatch's load multiplexers">
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.424 ns; top +1.242 ns; flat +0.406 ns | runs 23, a8544d3 |
-| Hold, fast corner | slack >= 0 | partition +0.054 ns; top +0.106 ns; flat +0.036 ns | runs 23, a8544d3 |
-| Landing of a 2048-byte frame | 280 cycles | 265 | runs 23, a8544d3 |
-| Header to first buffer write | 12 cycles | 8 | runs 23, a8544d3 |
-| Partition port budgets, four slots | every group | all 1,542 flat rows pass in func, shift and the flows' mode | runs 23, a8544d3 |
-| Skew across partition ports | 300 ps | 178 ps (worst group, `rsp_ready` input of `u_port0`, flat) | runs 23, a8544d3 |
-| Partition cells | 16,000 planned (32,000 locked) | 17,181 after synthesis (16,245 logic cells); the layout adds 513 spare cells | runs 23, a8544d3 |
-| Top cells | 13,000 planned (26,000 locked) | 6,453 after synthesis (6,083 logic cells); the layout adds 1,121 spare cells; 75,177 with four partitions | runs 23, a8544d3 |
-| Partition utilization, cells over core less memories | 52% +- 2 | 53.2% after placement with the spares, at 2,420.16 x 612.36 um | runs 23, a8544d3 |
-| Channels between partitions | 30 um at most | 20.16 um | runs 23, a8544d3 |
-| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 23, a8544d3 |
-| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.126%, top 0.094%, sum 0.219% (VDD) | runs 23, a8544d3 |
-| Power, typical workload | none | partition 25.1 mW, top 117.1 mW | runs 23, a8544d3 |
-| DRC and LVS | clean | both levels and the rehearsal clean, the kit's extra rules included | runs 23, a8544d3 |
-| Spare islands, reach | every register within 200 um of an island | partition 27 islands, 178.5 um; top 59 islands, 143.4 um (`doc/spare_cells.rst`) | runs 23, a8544d3 |
-| Metal-only rehearsal | SIGNOFF PASS with base layers, logic, ports, pins, pin order and outline frozen | SIGNOFF PASS, 31 checks; 0 cells added, removed, resized or moved, 4 nets rerouted, setup and hold as the base partition | runs 23, a8544d3 |
-| Line and branch coverage | 90% | partition 99.4% and 99.3%; top 99.1% and 98.9% (all RTL) | runs 23, a8544d3 |
-| Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 18 of 20 (28 of 30 at the release bars, without the extra bench); top 30 of 30 and 18 of 20 | runs 23, a8544d3 |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.424 ns; top +1.242 ns; flat +0.406 ns | runs 26, 5aa286e |
+| Hold, fast corner | slack >= 0 | partition +0.054 ns; top +0.106 ns; flat +0.036 ns | runs 26, 5aa286e |
+| Landing of a 2048-byte frame | 280 cycles | 265 | runs 26, 5aa286e |
+| Header to first buffer write | 12 cycles | 8 | runs 26, 5aa286e |
+| Partition port budgets, four slots | every group | all 1,542 flat rows pass in func, shift and the flows' mode | runs 26, 5aa286e |
+| Skew across partition ports | 300 ps | 178 ps (worst group, `rsp_ready` input of `u_port0`, flat) | runs 26, 5aa286e |
+| Partition cells | 16,000 planned (32,000 locked) | 17,181 after synthesis (16,245 logic cells); the layout adds 513 spare cells | runs 26, 5aa286e |
+| Top cells | 13,000 planned (26,000 locked) | 6,453 after synthesis of the base layers (6,083 logic cells); the layout adds 1,121 spare cells; 75,177 with four partitions; the changed RTL synthesizes to 6,275 for the equivalence check | runs 26, 5aa286e |
+| Partition utilization, cells over core less memories | 52% +- 2 | 53.2% after placement with the spares, at 2,420.16 x 612.36 um | runs 26, 5aa286e |
+| Channels between partitions | 30 um at most | 20.16 um | runs 26, 5aa286e |
+| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 26, 5aa286e |
+| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.126%, top 0.094%, sum 0.219% (VDD) | runs 26, 5aa286e |
+| Power, typical workload | none | partition 25.1 mW, top 117.0 mW | runs 26, 5aa286e |
+| DRC and LVS | clean | both levels and the rehearsal clean, the kit's extra rules included | runs 26, 5aa286e |
+| Spare islands, reach and use | every register within 200 um of an island | partition 27 islands, 178.5 um, all free; top 59 islands, 143.4 um, 5 cells of `spare_49` used (`doc/spare_cells.rst`) | runs 26, 5aa286e |
+| Metal-only change of the top (quota over 8 served as 8) | SIGNOFF PASS with base layers, ports, pins, pin order and outline frozen against release 1.2's top | SIGNOFF PASS, 33 checks at the release bars; 5 spare cells of `spare_49`, 0 cells added, removed, resized or moved, 12 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed; paths through the new cells +2.058 ns setup, +0.222 ns hold | runs 26, 5aa286e |
+| Metal-only rehearsal on the partition | SIGNOFF PASS with base layers, logic, ports, pins, pin order and outline frozen | SIGNOFF PASS, 31 checks; 0 cells added, removed, resized or moved, 4 nets rerouted, setup and hold as the base partition | runs 26, 5aa286e |
+| Line and branch coverage | 90% | partition 99.4% and 99.3%; top 99.1% and 98.9% (all RTL) | runs 26, 5aa286e |
+| Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 18 of 20 (28 of 30 at the release bars, without the extra bench); top 30 of 30 and 18 of 20 | runs 26, 5aa286e |
 
 The flat figures read each level's own sign-off extraction, never the
 flows'. The landing and header figures come from the testbench's workload
@@ -70,7 +77,10 @@ Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place-wbm_port`, `make place-cedar_wbm` | layout of each level through placement |
-| `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; on the top's routed database the hold ECO stage (`make eco-cedar_wbm`) runs, then the stage that gives each partition's test controls a chain of their own (`make eco-feeds-cedar_wbm`) |
+| `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; on the top's routed database the hold ECO stage (`make eco-cedar_wbm`) runs, then the stage that gives each partition's test controls a chain of their own (`make eco-feeds-cedar_wbm`); the top is built as base layers (`build/flow/cedar_wbm/base_final`) and then changed on its spare metal (`make metal-eco-cedar_wbm`, `make final-cedar_wbm`) |
+| `make synth-cedar_wbm_base` | synthesis of the top's base layers from the RTL with `rtl/patches/release_1_2_quota.patch` applied, which is release 1.2's RTL; `make synth-cedar_wbm` synthesizes the RTL as it stands for the equivalence check |
+| `make base-check`, `make base-check-bad` | the base top and the partition against release 1.2's layouts (`runs/release_1_2_layouts.sha256`), and the changed top, which must differ |
+| `make mask-diff`, `make mask-diff-bad` | the layers on which the changed top differs from its base, failing on any layer other than metal and via or on no change |
 | `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode (`FLAT_MODE=func`, `shift` or `flow`) or in all three with the summary `runs/flat_summary.txt` |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain at both levels and the four-state reset check, each with its bad case |
@@ -78,9 +88,9 @@ Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 | `make handoff RUN_NAME="runs N"` | the hand-off of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, the budget table, flat timing, IR and one-abstract reports and the pin orders, with a manifest; it refuses layouts that differ from the signed ones |
 | `make budget-table`, `make pin-order-check`, `make ir-report`, `make one-abstract`, `make unit-cells` | the generated budget table, the pin orders against the layouts, the IR drop of both levels with their sum per rail, the one-abstract check of the four slots, and the cells per unit |
 | `make handoff-bad` | every hand-off check on a broken input, where each must fail |
-| `make spare-table`, `make spare-table-bad` | the generated table of each level's spare islands, their cells, area and reach (`doc/spare_cells.rst`), and its bad case |
-| `make metal-eco-wbm_port`, `make metal-eco-cedar_wbm` | a metal-only change on the spare cells of a routed level, from an edit file (`METAL_ECO_EDIT_LEVEL=FILE`, the partition's default is the rehearsal in `tests/cases/metal_eco`); `make metal-eco-bad` shows the refused edits |
-| `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing in three modes, scan shift, the four-state check, the spare table and the refused edits; it lists every step that failed |
+| `make spare-table`, `make spare-table-bad`, `make spare-change-bad` | the generated table of each level's spare islands, their cells, area and reach, and the spares that each change uses (`doc/spare_cells.rst`), with its bad cases: a layout without an island, and an edit that names other spares than the layout uses |
+| `make metal-eco-wbm_port`, `make metal-eco-cedar_wbm` | a metal-only change on the spare cells of a routed level, from an edit file (`METAL_ECO_EDIT_LEVEL=FILE`; the partition's default is the rehearsal in `tests/cases/metal_eco`, the top's is the quota change `flow/cedar_wbm/quota_clamp.edit`), with the timing of every path through the used spares; `make metal-eco-bad` shows the refused edits |
+| `make signoff` | both levels rebuilt from the RTL to GDS (the top from its base layers through its metal-only change), each level's whole sign-off, then flat timing in three modes, scan shift, the four-state check, the spare table and its bad cases, the refused edits, the rehearsal's change, the base comparison and the mask list; it lists every step that failed |
 | `make signoff-metal-eco` | the rehearsal's metal-only change on the routed partition and its whole sign-off |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs sign-off's
@@ -89,17 +99,18 @@ synthesis and placement of the partition with its constraint, supply and
 floorplan rule checks, equivalence of the placed netlist with the RTL, the
 early sign-off of both levels, and the bad cases of the floorplan rule
 check, its spare-flop rule and the spare table. A local run of `.ci/run`
-with an empty HOME took 7 minutes 36 seconds (456 s, 11 of 11 passing) on
-an otherwise idle machine at commit bef7d3b, within the 20 minutes that CI
-aims at.
+with an empty HOME took 8 minutes 13 seconds (11 of 11 passing, the
+slowest check 490 s) at commit 9a2f9b1, beside other work on the machine,
+within the 20 minutes that CI aims at. The commits after it change only
+documents, run records and generated tables.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
-files. In runs 23, `make signoff` with 12 sign-off threads took 60 minutes
-(about 3 for the rebuild of both levels, 23 and 32 for the two sign-offs
-with the kit's extra DRC rules, 2 for the project's scripts), the two
-sign-offs at the release bars took 16 minutes together on the same build,
-and the rehearsal's change and sign-off took 19 minutes.
+files. In runs 26, `make signoff` with 12 sign-off threads took 66 minutes
+(most of it in the two sign-offs with the kit's extra DRC rules, whose
+check took 39 minutes at the top), the two sign-offs at the release bars took
+17 minutes together on the same build, and the rehearsal's change and
+sign-off took 19 minutes.
 
 ## Documents
 
@@ -116,7 +127,8 @@ and the rehearsal's change and sign-off took 19 minutes.
 - [doc/spare_cells.rst](doc/spare_cells.rst): the generated table of the
   spare islands as placed; the plan's section Spare cells gives their
   design, and the integration notes' section Metal-only changes their use
-- [doc/release_1.2.rst](doc/release_1.2.rst),
+- [doc/release_1.3.rst](doc/release_1.3.rst),
+  [doc/release_1.2.rst](doc/release_1.2.rst),
   [doc/release_1.1.rst](doc/release_1.1.rst) and
   [doc/release_1.0.rst](doc/release_1.0.rst): the release notes, and
   [doc/releases.rst](doc/releases.rst), the table of releases
@@ -127,55 +139,64 @@ and the rehearsal's change and sign-off took 19 minutes.
 
 ## Status
 
-Figures in the table come from runs 23 at commit a8544d3, the release 1.2
+Figures in the table come from runs 26 at commit 5aa286e, the release 1.3
 run. Runs 10 and 11 are the first whole sign-off runs of the partition and
-the top, runs 12 rebuilt both levels after the one RTL change made since
+the top, runs 12 rebuilt both levels after the first RTL change made since
 freeze, runs 13 and 14 signed that rebuild off, runs 15 to 17 closed the
 flows'-mode misses by an ECO stage on the routed top, runs 18 is release
 1.0, runs 19 specified and tested every reset alone, runs 20 proved the
 surviving mutants, runs 21 is release 1.1, runs 22 built the spare islands
-and the metal-only change stage, and runs 23 is release 1.2. The release
-notes list what was released and every known limit.
+and the metal-only change stage, runs 23 is release 1.2, runs 24 specified
+and tested the quota change, runs 25 made it on the top's spare metal, and
+runs 26 is release 1.3. The release notes list what was released and
+every known limit.
 
 Closed:
 
 - Specification, interface specification (every reset case included),
   integration notes with the pin orders per slot and the read-return bus,
   the partition port budgets with their generated table, the review table
-  (17 rows, each with its covering run passing) and the two protocol
+  (18 rows, each with its covering run passing) and the two protocol
   models.
 - The whole RTL at full size with all 18 memories, frozen at commit
   9af4a44 with the die and partition outlines in the plan (section Freeze).
-  One change was made after freeze, for a failing test (commit cc67f42).
-  No test of releases 1.1 and 1.2 failed, so the RTL is unchanged and no
-  functional ECO was needed.
-- The testbench: nine runs in about 35 s and the `far_burst` extra bench,
+  Two changes were made after freeze: one for a failing test (commit
+  cc67f42), and the quota change of release 1.3 for a change of the
+  interface specification (commit 1c425dc).
+- The testbench: ten runs in about 26 s and the `far_burst` extra bench,
   all passing, with the landing and header figures, coverage and mutants
   above their bars; random and all-ones starts pass at gate level. Each
   reset is asserted alone at random points of traffic with free-running
   ready inputs, and a fault that withdraws a held beat fails the bench.
-- Release 1.2, signed off: from a clean checkout into an empty build
+  The `quota` run sends every quota on every port; it fails on release
+  1.2's RTL, and the fault that plants release 1.2's answer fails the
+  bench (runs 24).
+- Release 1.3, signed off: from a clean checkout into an empty build
   folder, `make signoff` and then each level at the release bars gave both
-  levels SIGNOFF PASS, the lock check included, and every project script
-  passed (runs 23).
+  levels SIGNOFF PASS, the lock check included, the top's with its
+  `[frozen]` table against release 1.2's base layers, and every project
+  script passed (runs 26). The partition and the top's base layers equal
+  release 1.2's (`make base-check`).
 - Spare cells: 27 islands in the partition and 59 in the top's spine and
   north strip, placed by a stage of each level's flow before the clock
   tree, with every register within 200 um of one and the partition at
   53.2% utilization on its release 1.1 outline, pins and pin order. The
-  generated table `doc/spare_cells.rst` fails on a layout with an island
-  taken out.
+  generated table `doc/spare_cells.rst` gives the spares that each change
+  uses and fails on a layout with an island taken out or on a change that
+  names other spares than the layout uses.
 - The metal-only change stage (`make metal-eco-LEVEL`), which refuses an
-  edit that names a cell that is not a spare or that the layout lacks, and
-  its rehearsal on the routed partition, signed off as a whole run with
-  the base layers, logic, ports, pins, pin order and outline frozen (runs
-  23).
+  edit that names a cell that is not a spare or that the layout lacks and
+  reports the timing through the used spares. Its first functional change,
+  the quota clamp at the top, uses five cells of island `spare_49` and
+  changes Metal2 to Metal5 and Via1 to Via4 only. The partition's
+  rehearsal passed its whole sign-off again.
 - Flat timing of both levels on sign-off's extraction, in func, shift and
   the flows' mode at the slow and fast corners: every partition port group
   in all four slots within budget, the test controls included, the resets,
   scan ports, clock insertion, skew, setup, hold, recovery and removal,
   1,542 rows passing (`runs/flat_summary.txt`). Scan shift through every
   chain at both levels, and the four-state reset check.
-- The hand-off (`make handoff`), made again on the release 1.2 build with
+- The hand-off (`make handoff`), made again on the release 1.3 build with
   its manifest, the one-abstract check of the four slots, the IR report with
   the sum per rail, and the pin orders checked against the layouts. Each
   hand-off check fails on its bad input (`make handoff-bad`).
@@ -195,12 +216,13 @@ Open:
   read, and that of 98 compares the two landing contexts as a pair; that
   the RTL reads them only so was checked by reading it, not by a tool.
 - No run checked metal density.
-- A register added by a metal-only change joins no scan chain. Only a
-  change that keeps the function has been rehearsed; a functional one
-  would leave `logic` out of the `[frozen]` table and compare the layout
-  with the resynthesized netlist. At the top the spares take 7.3% of the
+- A register added by a metal-only change would join no scan chain; the
+  quota change adds none. At the top the spares take 7.3% of the
   standard-cell area, because the reach bound, not the cell count, sets
   their number there.
+- The partition's own reject of a quota over 8 can no longer be reached
+  from the top, so no bench run exercises it: a copy without it passed
+  every run (runs 24). No mutant of the current draw falls there.
 - In shift mode the flat run has no removal check to time: with the
   synchronizers bypassed, the only asynchronous checks left are the 20
   synchronizer stages' recovery from the reset ports, whose hold the
