@@ -56,25 +56,6 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 .PHONY: synth
 synth: $(addprefix synth-,$(LEVELS))
 
-# Synthesis of a level's base layers, from the copy of its RTL that the
-# flow's base patch has turned back (see flow/cedar_wbm.mk)
-define synth_base_rule
-$(BUILD)/synth/$(1)_base/synth.v: tools/synth.tcl constraints/$(1)_flow.sdc $(BUILD)/base_rtl/$(1)/patched
-	@mkdir -p $$(@D)
-	@echo "synth-$(1)_base: gatesyn on $(BUILD)/base_rtl/$(1), log in $$(@D)/synth.log"
-	@set -o pipefail; $(SYNTH_EXE) --run-record $$(@D)/run.json tools/synth.tcl \
-	  top $(1) out $$(@D) sdc constraints/$(1)_flow.sdc threads $(SYNTH_THREADS) \
-	  libs '$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' lefs '$(KIT_LEFS)' \
-	  dont_use '$(SYNTH_DONT_USE)' boxes '$(BOXES_$(1))' \
-	  rtl '$(addprefix $(BUILD)/base_rtl/$(1)/,$(call rtl_files,$(1)))' \
-	  2>&1 | tee $$(@D)/synth.log
-	@grep -h -E 'FLOW-04[06]' $$(@D)/synth.log | sed 's/^/estimate /' >> $$(@D)/summary.txt
-	@cat $$(@D)/summary.txt
-
-.PHONY: synth-$(1)_base
-synth-$(1)_base: $(BUILD)/synth/$(1)_base/synth.v
-endef
-
 # Equivalence of a netlist with the RTL
 # EQ_NETLIST names another netlist, such as the flow's last; the synthesized
 # one is the default. The checker refuses paths through links and inputs in its
