@@ -45,8 +45,8 @@ include tools/tools.mk
 # spare islands as placed
 -include scripts/spare_table.mk
 
-# layouts against release 1.2's
--include scripts/layout_digest.mk
+# masks that a metal-only change touches
+-include scripts/mask_diff.mk
 
 # proofs of the restart-pointer mutants
 -include scripts/flush_proofs.mk

@@ -3,27 +3,9 @@
 TOP_FLOW := $(BUILD)/flow/cedar_wbm
 TOP_CONFIG := $(ROOT)/flow/cedar_wbm/config.mk
 TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/cedar_wbm/base
-TOP_NETLIST ?= $(BUILD)/synth/cedar_wbm_base/synth.v
+TOP_NETLIST ?= $(BUILD)/synth/cedar_wbm/synth.v
 TOP_SDC ?= $(ROOT)/constraints/cedar_wbm_flow.sdc
 TOP_DEF := $(TOP_FLOW)/cedar_wbm_placed.def
-
-# Base layers
-# The top's cells and places are release 1.2's, and its functional changes
-# since then are made on the metal layers by the metal-only stage. Its layout
-# therefore starts from release 1.2's RTL, which the base patch gives back,
-# and the RTL as it stands is synthesized for the equivalence check alone.
-TOP_BASE_PATCH := $(ROOT)/rtl/patches/release_1_2_quota.patch
-TOP_BASE_RTL := $(BUILD)/base_rtl/cedar_wbm
-
-$(TOP_BASE_RTL)/patched: $(TOP_BASE_PATCH) $(call rtl_files,cedar_wbm)
-	@echo "base-rtl: $(TOP_BASE_RTL) from rtl/ with $(notdir $(TOP_BASE_PATCH)) applied"
-	rm -rf $(TOP_BASE_RTL)
-	mkdir -p $(TOP_BASE_RTL)
-	cp --parents $(call rtl_files,cedar_wbm) $(TOP_BASE_RTL)/
-	cd $(TOP_BASE_RTL) && patch -p1 --no-backup-if-mismatch < $(TOP_BASE_PATCH)
-	touch $@
-
-$(eval $(call synth_base_rule,cedar_wbm))
 
 # Partition views
 # The top takes the views that the partition flow writes from its routed
@@ -56,7 +38,7 @@ TOP_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 
 .PHONY: abstract-wbm_port place-cedar_wbm report-cedar_wbm picture-cedar_wbm
 .PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm eco-cedar_wbm eco-feeds-cedar_wbm gds-cedar_wbm views-cedar_wbm
-.PHONY: final-cedar_wbm layout-cedar_wbm
+.PHONY: layout-cedar_wbm
 
 # Remake the placed abstract whenever the partition is placed again
 $(PLACED_ABSTRACT)/wbm_port.lef: $(wildcard $(PORT_PLACED) $(PORT_PLACED_SDC))
@@ -170,33 +152,18 @@ eco-feeds-cedar_wbm:
 	@grep "^eco feeds: [^ ]*/\|FLW-0991" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log
 	cp $(TOP_RESULTS)/5_5_feeds.odb $(TOP_RESULTS)/5_route.odb
 
-# Write the base top's final database, DEF, netlist and GDS with the
-# partitions and memories merged
-TOP_BASE_FINAL := $(TOP_FLOW)/base_final
+# Write the final database, DEF, netlist and GDS with the partitions and
+# memories merged, and draw the top and its spare islands
 gds-cedar_wbm:
 	@test -s $(TOP_RESULTS)/5_route.odb || { echo "gds-cedar_wbm: no routed database, run make route-cedar_wbm"; exit 1; }
 	@test -s $(PORT_FINAL)/6_final.gds || { echo "gds-cedar_wbm: no partition GDS $(PORT_FINAL)/6_final.gds"; exit 1; }
 	@echo "gds-cedar_wbm: from $(TOP_RESULTS)/5_route.odb, partition GDS $(PORT_FINAL)/6_final.gds"
 	$(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds do-finish
 	$(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds do-gds
-	rm -rf $(TOP_BASE_FINAL)
-	mkdir -p $(TOP_BASE_FINAL)
+	rm -rf $(TOP_FINAL)
+	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-	  $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_BASE_FINAL)/
-
-# Take the top as changed on the metal layers for the release, with its
-# views, and draw it, its spare islands and the change
-TOP_CHANGE_CELLS := $(SPARE_PREFIX)49_*
-TOP_CHANGE_NETS := eco_quota*
-final-cedar_wbm:
-	@test -s $(TOP_FLOW)/$(METAL_ECO_VARIANT)/6_final.def || { echo "final-cedar_wbm: no changed top, run make metal-eco-cedar_wbm"; exit 1; }
-	@echo "final-cedar_wbm: from $(TOP_FLOW)/$(METAL_ECO_VARIANT)"
-	rm -rf $(TOP_FINAL) $(TOP_VIEWS)
-	mkdir -p $(TOP_FINAL) $(TOP_VIEWS)
-	cd $(TOP_FLOW)/$(METAL_ECO_VARIANT) && cp 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef \
-	  metal_eco_timing_slow.txt metal_eco_timing_fast.txt $(TOP_FINAL)/
-	cd $(TOP_FLOW)/$(METAL_ECO_VARIANT) && cp cedar_wbm.lef $(foreach corner,slow typ fast,cedar_wbm_$(corner).lib \
-	  cedar_wbm_$(corner)_insertion.txt) $(TOP_VIEWS)/
+	  $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/
 	cd $(TOP_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/6_final.def \
 	  PICTURE=$(TOP_FINAL)/cedar_wbm.png \
 	  $(VIEWER_EXE) -exit -no_init $(ROOT)/flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture.log
@@ -205,11 +172,6 @@ final-cedar_wbm:
 	  PICTURE=$(TOP_FINAL)/cedar_wbm_spares.png PICTURE_HIGHLIGHT='$(SPARE_PREFIX)*' \
 	  $(VIEWER_EXE) -exit -no_init -gui $(ROOT)/flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture_spares.log
 	@test -s $(TOP_FINAL)/cedar_wbm_spares.png
-	cd $(TOP_FLOW) && QT_QPA_PLATFORM=offscreen LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/6_final.def \
-	  PICTURE=$(TOP_FINAL)/cedar_wbm_change.png PICTURE_CHANGE_CELLS='$(TOP_CHANGE_CELLS)' \
-	  PICTURE_CHANGE_NETS='$(TOP_CHANGE_NETS)' PICTURE_MARGIN=20 \
-	  $(VIEWER_EXE) -exit -no_init -gui $(ROOT)/flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture_change.log
-	@test -s $(TOP_FINAL)/cedar_wbm_change.png
 
 # Views of the top for the chip, each corner in a session of its own
 TOP_VIEWS := $(TOP_FLOW)/views
@@ -220,26 +182,22 @@ TOP_VIEW_LIBS_typ := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 TOP_VIEW_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(PORT_VIEWS)/wbm_port_fast.lib
 
-# The base top's views, which the release does not use: the metal-only stage
-# writes those of the changed top
-TOP_BASE_VIEWS := $(TOP_FLOW)/base_views
 views-cedar_wbm:
 	@test -s $(TOP_RESULTS)/6_final.odb || { echo "views-cedar_wbm: no final database, run make gds-cedar_wbm"; exit 1; }
-	mkdir -p $(TOP_BASE_VIEWS)
+	mkdir -p $(TOP_VIEWS)
 	@for corner in slow typ fast; do \
 	  echo "views-cedar_wbm: $$corner corner"; \
 	  case $$corner in slow) libs="$(TOP_VIEW_LIBS_slow)";; typ) libs="$(TOP_VIEW_LIBS_typ)";; fast) libs="$(TOP_VIEW_LIBS_fast)";; esac; \
 	  VIEW_CELL=cedar_wbm VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_LEFS="$(TOP_LEFS)" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	  VIEW_SDC=$(TOP_SDC) VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(TOP_BASE_VIEWS) \
+	  VIEW_SDC=$(TOP_SDC) VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(TOP_VIEWS) \
 	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/views.tcl \
-	    > $(TOP_BASE_VIEWS)/views_$$corner.log 2>&1 || { cat $(TOP_BASE_VIEWS)/views_$$corner.log; exit 1; }; \
-	  test -s $(TOP_BASE_VIEWS)/cedar_wbm_$$corner.lib || { echo "views-cedar_wbm: no $$corner view"; exit 1; }; \
+	    > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { cat $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	  test -s $(TOP_VIEWS)/cedar_wbm_$$corner.lib || { echo "views-cedar_wbm: no $$corner view"; exit 1; }; \
 	done
-	@test -s $(TOP_BASE_VIEWS)/cedar_wbm.lef
-	@echo "views-cedar_wbm: wrote $(TOP_BASE_VIEWS)"
+	@test -s $(TOP_VIEWS)/cedar_wbm.lef
+	@echo "views-cedar_wbm: wrote $(TOP_VIEWS)"
 
-# Take the placed top to its base GDS, change it on the metal layers, and
-# write the released GDS and views
+# Take the placed top to GDS and views
 layout-cedar_wbm:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-cedar_wbm grt-cedar_wbm route-cedar_wbm \
-	  eco-cedar_wbm gds-cedar_wbm metal-eco-cedar_wbm final-cedar_wbm
+	  eco-cedar_wbm gds-cedar_wbm views-cedar_wbm

@@ -4,7 +4,7 @@
 # a flow variant beside the base one, so the base layout stays as it is.
 METAL_ECO_VARIANT := metal_eco
 METAL_ECO_EDIT_wbm_port ?= $(ROOT)/tests/cases/metal_eco/rehearsal.edit
-METAL_ECO_EDIT_cedar_wbm ?= $(ROOT)/flow/cedar_wbm/quota_clamp.edit
+METAL_ECO_EDIT_cedar_wbm ?=
 METAL_ECO_LAYERS_wbm_port := Metal2-Metal5
 METAL_ECO_LAYERS_cedar_wbm := Metal2-TopMetal1
 METAL_ECO_ADJUST_wbm_port := Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15

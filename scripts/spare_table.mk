@@ -11,10 +11,10 @@ spare_table = python3 $(ROOT)/scripts/spare_table.py --prefix $(SPARE_PREFIX) --
 	  $(foreach macro,$(SRAM_MACROS_PORT),$(SRAM_DIR)/lef/$(macro).lef) $(wildcard $(PORT_VIEWS)/wbm_port.lef)
 
 # Edit files of the metal-only changes on each level, and the layout that
-# carries them. The top's final layout is the changed one; the partition's
-# rehearsal is not released.
+# carries them. No released layout carries one; the partition's rehearsal is
+# not released.
 SPARE_CHANGES_wbm_port ?=
-SPARE_CHANGES_cedar_wbm ?= $(METAL_ECO_EDIT_cedar_wbm)
+SPARE_CHANGES_cedar_wbm ?=
 SPARE_DEF_wbm_port ?= $(PORT_FINAL)/6_final.def
 SPARE_DEF_cedar_wbm ?= $(TOP_FINAL)/6_final.def
 spare_changes = $(foreach edit,$(SPARE_CHANGES_$(1)),--change $(1) $(edit))

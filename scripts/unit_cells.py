@@ -304,13 +304,10 @@ def main():
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
     layouts = {level: args.build / f"flow/{level}/final/6_final.def" for level in FUNCTIONS}
-    # The top's layout is built from the synthesis of its base layers, where
-    # there is one
-    base_synth = args.build / "synth/cedar_wbm_base/synth.v"
     netlists = {
         ("wbm_port", "synthesis"): args.partition_synth or args.build / "synth/wbm_port/synth.v",
         ("wbm_port", "final"): args.partition_final or args.build / "flow/wbm_port/final/6_final.v",
-        ("cedar_wbm", "synthesis"): args.top_synth or (base_synth if base_synth.is_file() else args.build / "synth/cedar_wbm/synth.v"),
+        ("cedar_wbm", "synthesis"): args.top_synth or args.build / "synth/cedar_wbm/synth.v",
         ("cedar_wbm", "final"): args.top_final or args.build / "flow/cedar_wbm/final/6_final.v",
     }
 

@@ -7,21 +7,10 @@ design = "designs/cedar_wbm.json"
 [vars]
 build = "build"
 
-# synth is the RTL as it stands; the layout's cells come from release 1.2's
-# RTL and its later changes are on the metal layers
 [files]
 synth = "$build/synth/cedar_wbm/synth.v"
 def = "$build/flow/cedar_wbm/final/6_final.def"
 gds = "$build/flow/cedar_wbm/final/6_final.gds"
-
-# The released top is the base top, release 1.2's cells in release 1.2's
-# places, changed on the spare cells' metal alone. Its logic is not kept,
-# because the change serves a write quota over 8 as 8, which release 1.2's
-# function rejected.
-[frozen]
-start = "$build/flow/cedar_wbm/base_final/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a functional metal-only change on the spare cells of release 1.2's top: base layers, ports, pins, pin order and outline stay as they are, and the logic changes with the specification"
 
 # modes: the one constraint file reads SIGNOFF_MODE
 [[mode]]

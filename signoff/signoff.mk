@@ -18,7 +18,7 @@ signoff-build:
 	@{ git -C $(ROOT) rev-parse HEAD | tr -d '\n'; git -C $(ROOT) diff --quiet HEAD || printf -- '-dirty'; echo; } > $(BUILD)/build_commit.txt
 	@echo "signoff-build: layouts of commit $$(cat $(BUILD)/build_commit.txt)"
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-wbm_port place-wbm_port layout-wbm_port
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-cedar_wbm synth-cedar_wbm_base \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-cedar_wbm \
 	  place-cedar_wbm layout-cedar_wbm
 
 # Run the whole sign-off of one level
@@ -37,7 +37,7 @@ $(foreach level,wbm_port cedar_wbm,$(eval $(call signoff_level,$(level))))
 
 # The project's own scripts on the signed layouts
 SIGNOFF_SCRIPTS := flat-modes flat-summary-bad scan-shift-wbm_port scan-shift-cedar_wbm xcheck \
-	spare-table spare-table-bad metal-eco-bad metal-eco-wbm_port spare-change-bad base-check base-check-bad \
+	spare-table spare-table-bad metal-eco-bad metal-eco-wbm_port spare-change-bad \
 	mask-diff mask-diff-bad
 signoff-scripts:
 	@failed=""; \
