@@ -51,6 +51,9 @@ include tools/tools.mk
 # proofs of the restart-pointer mutants
 -include scripts/flush_proofs.mk
 
+# proof of the partition's quota answer
+-include scripts/quota_proof.mk
+
 # sign-off
 -include signoff/signoff.mk
 

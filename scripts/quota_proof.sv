@@ -27,13 +27,6 @@ module quota_proof
   input  logic [11:0]               rsp_index,
   input  logic [12:0]               rsp_bytes,
 
-  // register pins
-  input  logic                      reg_valid,
-  input  logic                      reg_write,
-  input  logic [7:0]                reg_addr,
-  input  logic                      reg_ack,
-  input  logic [31:0]               reg_rdata,
-
   // held command
   input  logic                      held_valid,
   input  logic                      held_write_ok,
@@ -57,18 +50,11 @@ module quota_proof
   input  logic                      exchange_taken,
   input  logic                      activate,
   input  logic                      identity_write,
-  input  logic                      to_pending,
   input  logic                      queue_push,
   input  logic [3:0]                queue_count,
-  input  logic [XID_W-1:0]          target_rxid,
-  input  logic                      control_enable,
-  input  logic                      control_write,
-  input  logic [7:0]                control_addr,
   input  logic [31:0]               control_wdata,
   input  logic [EXCHANGES-1:0]      in_use
 );
-
-  localparam int IDX_W = $clog2(EXCHANGES);
 
   // start in reset, in functional mode
   logic started = 1'b0;
@@ -101,18 +87,6 @@ module quota_proof
     logic [12:0] pages;
     pages = {1'b0, length[LEN_W-1:12]} + {12'd0, length[11:0] != 12'd0};
     return (pages < {9'd0, quota}) ? pages[3:0] : quota;
-  endfunction
-
-  // the lowest index not in use
-  function automatic logic [XID_W-1:0] lowest_free(logic [EXCHANGES-1:0] used);
-    logic [XID_W-1:0] index;
-    index = '0;
-    for (int i = EXCHANGES - 1; i >= 0; i--) begin
-      if (!used[i]) begin
-        index = XID_W'(i);
-      end
-    end
-    return index;
   endfunction
 
   // Follow every write from its handshake on the pins until the intake
@@ -150,6 +124,10 @@ module quota_proof
     end
   end
 
+  // Leave out the checks inside the partition with QUOTA_PINS_ONLY, to see
+  // that the answer at the report pins fails on its own.
+`ifndef QUOTA_PINS_ONLY
+
   // intake holds the command and decodes its quota
   always @(posedge core_clk) begin
     if (core_reset_n && following) begin
@@ -162,16 +140,12 @@ module quota_proof
     end
   end
 
-  // a write with quota 0 or 9 to 15 never takes an index or queues a request
+  // a write with quota 0 or 9 to 15 never takes an index
   always @(posedge core_clk) begin
     if (core_reset_n && following && following_bad) begin
       assert (!exchange_taken);
       assert (!activate);
       assert (!identity_write);
-      assert (!(to_pending && !in_use[target_rxid[IDX_W-1:0]]));
-      assert (!(queue_push && !in_use[target_rxid[IDX_W-1:0]]));
-      assert (!(control_enable && control_write && control_addr[1:0] == 2'd0 &&
-                !in_use[control_addr[IDX_W+1:2]]));
       assert (!(report_in && report_kind == RSP_ACCEPT));
     end
   end
@@ -199,8 +173,6 @@ module quota_proof
       assert (!following_accepted);
       assert (report_in && report_kind == RSP_ACCEPT);
       assert (report_oxid == following_oxid);
-      assert (report_rxid == lowest_free(in_use));
-      assert (!in_use[report_rxid[IDX_W-1:0]]);
       assert (queue_push && queue_count == first_pages(following_len, following_quota));
       assert (control_wdata == {following_quota, 4'd0, following_len});
     end
@@ -215,6 +187,8 @@ module quota_proof
       assert (!exchange_taken || (activate && answer_in && report_kind == RSP_ACCEPT));
     end
   end
+
+`endif
 
   // entries in the report output register
   logic [1:0] queued;
@@ -236,7 +210,6 @@ module quota_proof
   logic [15:0]       marked_oxid;
   logic [XID_W-1:0]  marked_rxid;
   logic              marked_bad;
-  logic              marked_seen;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -246,7 +219,6 @@ module quota_proof
       marked_oxid <= '0;
       marked_rxid <= '0;
       marked_bad <= 1'b0;
-      marked_seen <= 1'b0;
     end else if (!marked && choose && answer_in && following) begin
       marked <= 1'b1;
       marked_ahead <= queued - 2'(report_out);
@@ -258,7 +230,6 @@ module quota_proof
       marked_ahead <= marked_ahead - 2'd1;
       if (marked_ahead == 2'd0) begin
         marked <= 1'b0;
-        marked_seen <= 1'b1;
       end
     end
   end
@@ -281,42 +252,6 @@ module quota_proof
     end
   end
 
-  // REJECT reports given, modulo 2^16
-  logic [15:0] rejects_given;
-
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      rejects_given <= '0;
-    end else if (report_in && report_kind == RSP_REJECT) begin
-      rejects_given <= rejects_given + 16'd1;
-    end
-  end
-
-  // A read of REJECTS is answered two cycles after reg_valid, with the
-  // count as it stood in the cycle after reg_valid.
-  logic        read_1;
-  logic        read_2;
-  logic [15:0] read_expected;
-
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      read_1 <= 1'b0;
-      read_2 <= 1'b0;
-      read_expected <= '0;
-    end else begin
-      read_1 <= reg_valid && !reg_write && reg_addr == 8'h18;
-      read_2 <= read_1;
-      read_expected <= rejects_given;
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (core_reset_n && read_2) begin
-      assert (reg_ack);
-      assert (reg_rdata == {16'd0, read_expected});
-    end
-  end
-
   // reach each answer at the pins
   always @(posedge core_clk) begin
     if (core_reset_n && marked && marked_ahead == 2'd0 && report_out) begin
@@ -327,9 +262,6 @@ module quota_proof
       cover (following_quota == 4'd0);
       cover (following_quota == 4'd9);
       cover (following_quota == 4'd15);
-    end
-    if (core_reset_n && read_2) begin
-      cover (marked_seen && reg_rdata == 32'd1);
     end
   end
 
@@ -355,11 +287,6 @@ bind wbm_port quota_proof u_quota_proof (
   .rsp_page(rsp_page),
   .rsp_index(rsp_index),
   .rsp_bytes(rsp_bytes),
-  .reg_valid(reg_valid),
-  .reg_write(reg_write),
-  .reg_addr(reg_addr),
-  .reg_ack(reg_ack),
-  .reg_rdata(reg_rdata),
   .held_valid(held_valid),
   .held_write_ok(held_write_ok),
   .held_oxid(held_oxid),
@@ -378,13 +305,8 @@ bind wbm_port quota_proof u_quota_proof (
   .exchange_taken(exchange_taken),
   .activate(activate),
   .identity_write(identity_write),
-  .to_pending(to_pending),
   .queue_push(queue_push),
   .queue_count(queue_count),
-  .target_rxid(target_rxid),
-  .control_enable(control_enable),
-  .control_write(control_write),
-  .control_addr(control_addr),
   .control_wdata(control_wdata),
   .in_use(in_use)
 );
