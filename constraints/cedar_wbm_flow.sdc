@@ -69,16 +69,6 @@ if {$::sdc_mode eq "shift"} {
 }
 set core_outside [at_mean_arrival core_clk]
 
-# Transfer-ready inputs, which go straight into a partition
-# The partitions' registers stand up to 0.08 ns after the top's mean at the
-# fast corner, because the buffers ahead of their clock pins are sized at the
-# slow corner, and the short west path left these inputs 0.023 ns early for
-# the partition's budget. The flow times them 0.05 ns earlier, so that its
-# hold repair keeps them inside it; 0.1 ns cost their maximum at the slow
-# corner. The buffer-write ready inputs cross the spine and keep their
-# minimum, since delay there would cost their maximum.
-set into_partition_min [expr {$::sdc_mode eq "flow" ? -0.05 : 0.0}]
-
 # West: MAC receive and credit on each receive clock, transfer-ready on core_clk
 foreach port {0 1 2 3} {
     set rx_outside [at_mean_arrival rx${port}_clk]
@@ -90,7 +80,7 @@ foreach port {0 1 2 3} {
     set_output_delay {*}$core_outside -max $west_out $xrdy_out
     set_output_delay {*}$core_outside -min 0.0 $xrdy_out
     set_input_delay {*}$core_outside -max $west_in [get_ports mac${port}_xrdy_ready]
-    set_input_delay {*}$core_outside -min $into_partition_min [get_ports mac${port}_xrdy_ready]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports mac${port}_xrdy_ready]
 }
 
 # East: buffer write

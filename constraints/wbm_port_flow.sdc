@@ -64,7 +64,7 @@ if {$::sdc_mode eq "shift"} {
 } else {
     set mac_in 4.6
     set credit_out 5.8
-    set xrdy_in 4.7
+    set xrdy_in 5.0
     set xrdy_out 4.8
     set bw 4.4
     set spine 6.7
@@ -94,14 +94,23 @@ set xrdy_ports [get_ports {mac_xrdy_valid mac_xrdy_last mac_xrdy_data*}]
 set_output_delay {*}$core_outside -max $xrdy_out $xrdy_ports
 set_output_delay {*}$core_outside -min 0.0 $xrdy_ports
 set_input_delay {*}$core_outside -max $xrdy_in [get_ports mac_xrdy_ready]
-set_input_delay {*}$core_outside -min 0.0 [get_ports mac_xrdy_ready]
+
+# The top's input buffer by the west edge can bring the ready 0.05 ns before
+# the mean arrival at the fast corner, so this input holds itself against
+# data 0.2 ns early, as the receive inputs do.
+set_input_delay {*}$core_outside -min -0.2 [get_ports mac_xrdy_ready]
 
 # Buffer write
 set bw_out [get_ports {bw_valid bw_last bw_addr* bw_be* bw_data*}]
 set_output_delay {*}$core_outside -max $bw $bw_out
 set_output_delay {*}$core_outside -min 0.0 $bw_out
 set_input_delay {*}$core_outside -max $bw [get_ports bw_ready]
-set_input_delay {*}$core_outside -min 0.0 [get_ports bw_ready]
+
+# The ready crosses the spine from the east edge in 0.06 ns at the fast
+# corner. Delay that would hold it to a minimum of 0.0 costs three times as
+# much at the slow corner, where it has 0.27 ns of its maximum left, so it
+# holds itself against data 0.2 ns early.
+set_input_delay {*}$core_outside -min -0.2 [get_ports bw_ready]
 
 # Commands, reports, pages, in-flight list and register bus
 set spine_in [get_ports -filter "direction == input" {cmd_* alloc_* reg_*}]

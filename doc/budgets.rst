@@ -98,10 +98,10 @@ input, and from the clock edge to the pin for an output.
    * - ``mac_xrdy_ready`` (in)
      - ``core_clk``
      - 4.2
-     - 0.5
-     - 4.7
-     - 0.0
-     - 4.52
+     - 0.8
+     - 5.0
+     - -0.2
+     - 4.22
    * - ``bw_valid``, ``bw_last``, ``bw_addr``, ``bw_be``, ``bw_data`` (out)
      - ``core_clk``
      - 3.8
@@ -114,7 +114,7 @@ input, and from the clock edge to the pin for an output.
      - 3.8
      - 0.6
      - 4.4
-     - 0.0
+     - -0.2
      - 4.82
    * - ``cmd_*``, ``alloc_gnt_*``, ``reg_valid``, ``reg_write``,
        ``reg_addr``, ``reg_wdata`` (in)
@@ -163,7 +163,7 @@ input, and from the clock edge to the pin for an output.
 
 The ports at the die edge (``mac_*`` and ``bw_*``) take the top's locked
 budget and add the shares above: the west share and the clock offset for
-the transfer-ready ports, the spine crossing and the clock offset for the
+the transfer-ready outputs, the spine crossing and the clock offset for the
 buffer-write ports, and the west share and the receive clock for the
 credit. An output's share is added because the partition must deliver its
 data that much earlier, and an input's share because the data reaches the
@@ -174,6 +174,25 @@ measured 0.31 ns of port buffer and wire and the top's reference register
 the first budget of 4.5 ns by 0.08 ns.
 Their clock also passes a port buffer at the top and the partition's tree,
 so they arrive earlier than the budget says, relative to the registers.
+
+The transfer-ready input ``mac_xrdy_ready`` gives the top 0.8 ns rather
+than the 0.5 ns of the west share and the clock offset. At 4.7 ns the top
+kept only 78 to 109 ps of it at the slow corner (runs 26), while the
+partition had about 1.9 ns of its inside part to spare, so 0.3 ns moved to
+the top. Its minimum is -0.2 ns, as at the receive inputs: the input comes
+through one port buffer at the west edge, which delivers it as early as
+0.05 ns before the mean at the fast corner, and a minimum of 0.0 ns left
+only 12 to 22 ps there, reached by moving that buffer 200 to 300 um away
+from its pin. The partition's hold repair now covers the early data, and
+the top's buffer stays by its pin.
+
+The buffer-write ready ``bw_ready`` has the same minimum of -0.2 ns. It
+crosses the spine from the east edge in about 0.06 ns at the fast corner,
+and 0.27 ns of its maximum is left at the slow corner. A first top built
+against the budgets held it to a minimum of 0.0 ns with a delay cell,
+which cost 0.66 ns at the slow corner and broke the maximum by 0.40 ns,
+because a cell's delay is about three times as long there. The partition
+had about 0.57 ns of hold to spare at this input.
 
 The ports that face the top's own logic (``cmd_*``, ``rsp_*``,
 ``alloc_*``, ``infl_*``, ``reg_*``) are registered on both sides, so one
@@ -240,9 +259,28 @@ tighter at the top than its reason says (3.06 ns of arrival at the slow
 corner). The top's flow buffered each control as one tree for the whole
 die, and that tree reached ``u_port0`` past both the bound and the budget
 (runs 14). Each partition's controls therefore come on a chain of their own
-from the south test pins, built by an ECO stage on the routed top, and the
-bound stays as it is. Flat timing then meets it with 0.668 ns to spare and
-the budget with 0.739 ns at ``u_port0`` (runs 17).
+from the south test pins, one ``buf_8`` every 350 um up the spine, and the
+bound stays as it is. The chains are laid right after global placement,
+before the clock tree, legalized with the top's logic and routed with it,
+and repair leaves them alone.
+
+How the top meets these budgets
+-------------------------------
+
+Sign-off times the top against the partition's timing views, whose checks
+at an input pin are the partition's own needs, which are looser than its
+budget. The top's flow therefore reads budget views instead: copies of the
+partition's views in which every input pin's setup and hold checks against
+its budget clock are those that its budget sets, with 0.08 ns of margin on
+each side (``flow/budget_views.py``, made by ``make
+budget-views-cedar_wbm`` from the partition's flow constraints and its
+published mean insertion). A pin counted from the mean arrival gets a hold
+check of the insertion plus the minimum, and a setup check of the period
+less the insertion and the maximum, each corrected for the clock
+uncertainty that the timer adds. A pin counted from the clock pin gets the
+same without the insertion. Placement, the clock tree's repair, global
+routing and the hold ECO on the routed top all see these checks, so the
+top's own repair keeps every partition input inside its budget.
 
 Shift mode
 ----------

@@ -24,12 +24,51 @@ ABSTRACT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PLACED_ABSTRACT)/work \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) ABSTRACT_SOURCE=3_place
 
+# Partition views that hold each input pin to its port budget
+# The flow's placement, tree, repair and hold ECO read these in place of the
+# partition's own views, so that the top's repair closes the budgets with a
+# margin on both sides. They need the routed partition's views, which carry
+# its mean clock insertion. The hold margin is the flow's own (0.1 ns in
+# repair and in the hold ECO), which every hold check gets.
+PORT_BUDGET := $(TOP_FLOW)/budget
+BUDGET_MARGIN_SETUP := 0.08
+BUDGET_MARGIN_HOLD := 0.0
+PORT_BUDGET_LIBS := $(PORT_BUDGET)/wbm_port_slow.lib $(PORT_BUDGET)/wbm_port_fast.lib
+
+$(PORT_BUDGET)/wbm_port_%.lib: $(PORT_ABSTRACT)/wbm_port_%.lib $(ROOT)/constraints/wbm_port_flow.sdc \
+		$(ROOT)/flow/budget_views.py $(ROOT)/flow/budget_read.tcl
+	@test -s $(PORT_ABSTRACT)/wbm_port_$*_insertion.txt || { echo "budget views: no insertion file in $(PORT_ABSTRACT), route the partition first"; exit 1; }
+	python3 $(ROOT)/flow/budget_views.py --sdc $(ROOT)/constraints/wbm_port_flow.sdc --reader $(ROOT)/flow/budget_read.tcl \
+	  --view $< --insertion $(PORT_ABSTRACT)/wbm_port_$*_insertion.txt \
+	  --margin-setup $(BUDGET_MARGIN_SETUP) --margin-hold $(BUDGET_MARGIN_HOLD) --out $@
+
+.PHONY: budget-views-cedar_wbm budget-views-check
+budget-views-cedar_wbm: $(PORT_BUDGET_LIBS)
+
+# A small view must get the checks that its budgets give, and a budget on a
+# port that the view lacks must fail
+BUDGET_CASES := $(ROOT)/tests/cases/budget_views
+budget_case = python3 $(ROOT)/flow/budget_views.py --sdc $(BUDGET_CASES)/$(1).sdc --reader $(ROOT)/flow/budget_read.tcl \
+	--view $(BUDGET_CASES)/mini.lib --insertion $(BUDGET_CASES)/insertion.txt \
+	--margin-setup 0.08 --margin-hold 0.08 --out $(BUILD)/checks/budget_views/$(1).lib
+budget-views-check:
+	@mkdir -p $(BUILD)/checks/budget_views
+	@$(call budget_case,good)
+	@for value in 3.78000 0.83000 5.78000 0.03000; do \
+	  grep -q "values(\"$$value\")" $(BUILD)/checks/budget_views/good.lib || \
+	    { echo "budget-views-check: FAIL no check of $$value ns in the small view"; exit 1; }; \
+	done
+	@$(call budget_case,bad) > $(BUILD)/checks/budget_views/bad.log; status=$$?; cat $(BUILD)/checks/budget_views/bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL no input pin matches ready_late" $(BUILD)/checks/budget_views/bad.log; then \
+	    echo "budget-views-check: FAIL a budget on a missing port passed"; exit 1; fi
+	@echo "budget-views-check: the small view's checks are as its budgets give, and the bad budget failed"
+
 # Run the flow from the synthesized netlist, which it must not remake
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_FLOW) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-	WBM_PORT_ABSTRACT=$(PORT_ABSTRACT) \
+	WBM_PORT_ABSTRACT=$(PORT_ABSTRACT) WBM_PORT_BUDGET=$(PORT_BUDGET) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Views that the pictures read
@@ -37,7 +76,7 @@ TOP_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PORT_ABSTRACT)/wbm_port.lef
 
 .PHONY: abstract-wbm_port place-cedar_wbm report-cedar_wbm picture-cedar_wbm
-.PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm eco-cedar_wbm eco-feeds-cedar_wbm gds-cedar_wbm views-cedar_wbm
+.PHONY: cts-cedar_wbm grt-cedar_wbm route-cedar_wbm eco-cedar_wbm gds-cedar_wbm views-cedar_wbm
 .PHONY: layout-cedar_wbm
 
 # Remake the placed abstract whenever the partition is placed again
@@ -75,7 +114,7 @@ define picture_top
 	@test -s $(TOP_FLOW)/cedar_wbm_placed.png && test -s $(TOP_FLOW)/cedar_wbm_grid.png && test -s $(TOP_FLOW)/cedar_wbm_congestion.png
 endef
 
-place-cedar_wbm: $(PORT_ABSTRACT)/wbm_port.lef
+place-cedar_wbm: $(PORT_ABSTRACT)/wbm_port.lef $(PORT_BUDGET_LIBS)
 	@test -f $(TOP_NETLIST) || { echo "place: no netlist $(TOP_NETLIST)"; exit 1; }
 	@echo "place: cedar_wbm from $(TOP_NETLIST), partition views in $(PORT_ABSTRACT)"
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
@@ -120,9 +159,10 @@ route-cedar_wbm:
 
 # Repair the last hold misses on the routed top, the fast corner alone loaded
 # The stage reads the filled database and writes the one that the GDS stage
-# reads, so that it can run again without routing again.
+# reads, so that it can run again without routing again. The partition pins
+# are held to their budgets here too.
 TOP_ECO_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(PORT_ABSTRACT)/wbm_port_fast.lib
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(PORT_BUDGET)/wbm_port_fast.lib
 eco-cedar_wbm:
 	@test -s $(TOP_RESULTS)/5_3_fillcell.odb || { echo "eco-cedar_wbm: no routed database, run make route-cedar_wbm"; exit 1; }
 	@echo "eco-cedar_wbm: from $(TOP_RESULTS)/5_3_fillcell.odb"
@@ -133,24 +173,7 @@ eco-cedar_wbm:
 	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco.tcl \
 	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log; exit 1; }
 	@grep -A1 "^eco:\|FLW-0990" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-feeds-cedar_wbm
-
-# Give each partition's test controls a buffer chain of their own, and delay
-# the transfer-ready inputs, which reach their partitions too early
-ECO_SHIFT_DISTANCE ?= -300 -200 -200 -200
-eco-feeds-cedar_wbm:
-	@test -s $(TOP_RESULTS)/5_4_eco.odb || { echo "eco-feeds-cedar_wbm: no hold-repaired database, run make eco-cedar_wbm"; exit 1; }
-	@echo "eco-feeds-cedar_wbm: from $(TOP_RESULTS)/5_4_eco.odb"
-	ECO_ODB_IN=$(TOP_RESULTS)/5_4_eco.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_5_feeds.odb ECO_LAYERS=Metal2-TopMetal1 \
-	  ECO_FEED_CELL=sg13g2_buf_8 ECO_FEED_PITCH=350 ECO_FEED_OFFSET=10 ECO_FEED_PORTS="scan_en test_mode" \
-	  ECO_FEED_SLOTS="u_port0 u_port1 u_port2 u_port3" \
-	  ECO_SHIFT_PINS="$(foreach slot,u_port0 u_port1 u_port2 u_port3,$(slot)/mac_xrdy_ready)" \
-	  ECO_SHIFT_DISTANCE="$(ECO_SHIFT_DISTANCE)" ECO_SHIFT_CELL=sg13g2_buf_2 \
-	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_REPORT_DIR=$(TOP_FLOW)/reports/ihp-sg13g2/cedar_wbm/base \
-	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco_feeds.tcl \
-	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log; exit 1; }
-	@grep "^eco feeds: [^ ]*/\|FLW-0991" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_5_feeds.log
-	cp $(TOP_RESULTS)/5_5_feeds.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and GDS with the partitions and
 # memories merged, and draw the top and its spare islands

@@ -68,13 +68,18 @@ output_ns = [0.0, 4.8]
 [[timing.port]]
 name = ["mac_xrdy_ready"]
 modes = ["func"]
-input_ns = [0.0, 4.7]
+input_ns = [-0.2, 5.0]
 
 [[timing.port]]
 name = ["bw_*"]
 modes = ["func"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["bw_ready"]
+modes = ["func"]
+input_ns = [-0.2, 4.4]
 
 [[timing.port]]
 name = ["rsp_ready"]

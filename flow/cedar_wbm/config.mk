@@ -21,12 +21,15 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fa
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # Port partition abstract, one view for all four slots
-# The make rules of the top set these to the abstract made from the
-# partition's placed database.
-WBM_PORT_ABSTRACT ?= $(CEDAR_WBM_DIR)/../../build/flow/cedar_wbm/abstract
+# The flow times the partition pins against the partition's port budgets:
+# its timing views come from the budget folder, where each input pin's setup
+# and hold checks are those that its budget sets (flow/budget_views.py).
+# Sign-off times the top against the partition's own views.
+WBM_PORT_ABSTRACT ?= $(CEDAR_WBM_DIR)/../../build/flow/wbm_port/views
+WBM_PORT_BUDGET ?= $(CEDAR_WBM_DIR)/../../build/flow/cedar_wbm/budget
 export ADDITIONAL_LEFS += $(WBM_PORT_ABSTRACT)/wbm_port.lef
-export ADDITIONAL_SLOW_LIBS += $(WBM_PORT_ABSTRACT)/wbm_port_slow.lib
-export ADDITIONAL_FAST_LIBS += $(WBM_PORT_ABSTRACT)/wbm_port_fast.lib
+export ADDITIONAL_SLOW_LIBS += $(WBM_PORT_BUDGET)/wbm_port_slow.lib
+export ADDITIONAL_FAST_LIBS += $(WBM_PORT_BUDGET)/wbm_port_fast.lib
 
 # Pins are placed by the floorplan hook, so the pad-ring files are not loaded.
 export LOAD_ADDITIONAL_FILES = 0
@@ -83,6 +86,14 @@ export SPARE_KEEPOUT = 10.08
 export SPARE_CLOCKS = core_clk ring_clk
 export SPARE_ISLANDS = 59
 export POST_GLOBAL_PLACE_TCL = $(CEDAR_WBM_DIR)/after_global_place.tcl
+
+# Each partition's test controls come on a chain of their own from the south
+# test pins, one buf_8 every 350 um up the spine, 10 um east of the line.
+export TEST_FEED_PORTS = scan_en test_mode
+export TEST_FEED_SLOTS = u_port0 u_port1 u_port2 u_port3
+export TEST_FEED_CELL = sg13g2_buf_8
+export TEST_FEED_PITCH = 350
+export TEST_FEED_OFFSET = 10
 
 # Clock tree
 # The tree takes the partitions' own insertion delay from their timing views,

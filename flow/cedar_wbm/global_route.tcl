@@ -24,7 +24,12 @@ proc cedar_add_diode { block master net x y } {
   set diode [odb::dbInst_create $block $master "partition_diode_[incr ::cedar_diode_count]"]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+
+  # The test-control feeds are kept from repair, which also bars new loads
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 set ::cedar_diode_count 0
 set protected_loads {}
