@@ -57,6 +57,9 @@ include tools/tools.mk
 # sign-off
 -include signoff/signoff.mk
 
+# the whole release
+-include scripts/release.mk
+
 # landing checks, as CI runs them
 .PHONY: ci
 ci:
