@@ -29,7 +29,7 @@ PORT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: place place-wbm_port picture-wbm_port check-floorplan-wbm_port check-floorplan-bad
-.PHONY: cts-wbm_port grt-wbm_port route-wbm_port gds-wbm_port views-wbm_port layout-wbm_port
+.PHONY: cts-wbm_port grt-wbm_port route-wbm_port eco-wbm_port gds-wbm_port views-wbm_port layout-wbm_port
 
 # Place every hardened level
 place: place-wbm_port
@@ -124,6 +124,23 @@ route-wbm_port:
 	@echo "route-wbm_port: from $(PORT_RESULTS)/5_1_grt.odb"
 	$(PORT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair the last hold misses on the routed partition, the fast corner alone
+# loaded and the wires extracted as sign-off does
+# Hold into the context memory's data pins kept only 21 ps at sign-off
+# after the flow's repair on estimated wires, and 4 ps in flat timing.
+PORT_ECO_LIBS = $(PORT_LIBS_fast)
+eco-wbm_port:
+	@test -s $(PORT_RESULTS)/5_3_fillcell.odb || { echo "eco-wbm_port: no routed database, run make route-wbm_port"; exit 1; }
+	@echo "eco-wbm_port: from $(PORT_RESULTS)/5_3_fillcell.odb"
+	ECO_LIBS="$(PORT_ECO_LIBS)" ECO_ODB_IN=$(PORT_RESULTS)/5_3_fillcell.odb ECO_ODB_OUT=$(PORT_RESULTS)/5_4_eco.odb \
+	  ECO_SDC=$(PORT_SDC) ECO_RC_TCL=$(KIT_DIR)/setRC.tcl ECO_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  ECO_LAYERS=Metal2-Metal5 ECO_HOLD_MARGIN=0.1 ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  ECO_REPORT_DIR=$(PORT_FLOW)/reports/ihp-sg13g2/wbm_port/base \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco.tcl \
+	  > $(PORT_FLOW)/logs/ihp-sg13g2/wbm_port/base/5_4_eco.log 2>&1 || { tail -30 $(PORT_FLOW)/logs/ihp-sg13g2/wbm_port/base/5_4_eco.log; exit 1; }
+	@grep -A1 "^eco:\|FLW-0990" $(PORT_FLOW)/logs/ihp-sg13g2/wbm_port/base/5_4_eco.log
+	cp $(PORT_RESULTS)/5_4_eco.odb $(PORT_RESULTS)/5_route.odb
+
 # Write the final database, DEF, netlist and GDS, and draw the partition
 gds-wbm_port:
 	@test -s $(PORT_RESULTS)/5_route.odb || { echo "gds-wbm_port: no routed database, run make route-wbm_port"; exit 1; }
@@ -171,4 +188,5 @@ views-wbm_port:
 
 # Take the placed partition to GDS and views
 layout-wbm_port:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-wbm_port grt-wbm_port route-wbm_port gds-wbm_port views-wbm_port
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-wbm_port grt-wbm_port route-wbm_port eco-wbm_port \
+	  gds-wbm_port views-wbm_port
