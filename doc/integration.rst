@@ -367,44 +367,18 @@ check compares the changed layout. A changed partition is one layout for
 all four slots: the top then takes its new GDS and views, and its own
 layout does not change. Flat timing (``make flat-modes``) must follow.
 
-Release 1.3 makes the first functional change this way, at the top: a
+Release 1.3 made the first functional change this way, at the top: a
 write quota over 8 is served as 8 (interface specification, section Write
-command). The top's layout is built in two steps, both inside
-``make layout-cedar_wbm`` and ``make signoff``:
+command), with five cells of the top's island ``spare_49`` over release
+1.2's base layers. Release 1.4 is a new revision of the base layers of
+both levels, laid out from the RTL as it stands, so the change is in the
+top's logic and every spare is free again. Its commit builds each level in
+one step, and the top's sign-off has no ``[frozen]`` table. Release 1.3's
+commit still builds the top in its two steps (section Releases).
 
-#. The base top is built from release 1.2's RTL. ``rtl/`` holds the
-   changed function, and ``rtl/patches/release_1_2_quota.patch`` takes the
-   change back out of a copy in ``build/base_rtl/cedar_wbm``, which
-   ``make synth-cedar_wbm_base`` synthesizes. Placement, routing and the ECO
-   stages then run as before and write ``build/flow/cedar_wbm/base_final/``.
-   ``make base-check`` compares that DEF, netlist, SPEF and GDS (with the
-   GDS dates zeroed), and the partition's layout and views, with release
-   1.2's, listed in ``runs/release_1_2_layouts.sha256``.
-#. The metal-only stage applies ``flow/cedar_wbm/quota_clamp.edit`` to the
-   base top and reports the timing through every used spare at the slow
-   corner (setup) and the fast corner (hold), in func. The changed top and
-   its views become ``build/flow/cedar_wbm/final/`` and
-   ``build/flow/cedar_wbm/views/``, which sign-off, flat timing and the
-   hand-off read.
-
-The change takes five cells of island ``spare_49``, the nearest to the
-command dispatch's quota registers and to the input buffers of
-``cmd_quota``: two inverters and two NOR2 clear bits 0 and 1 while
-``cmd_quota[3]`` is set, and the multiplexer clears bit 2, its ``A1``
-input left on the island's own low tie. Each output takes the place of
-the input buffer's net at the register's load multiplexer, so the held
-value is the clamped one. The picture ``doc/images/cedar_wbm_change.png``
-shows the island and the new wires. The top's sign-off configuration
-keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``
-against the base top and leaves ``logic`` out, because the function
-changes. ``equiv`` compares the changed layout with the synthesis of the
-RTL as it stands.
-
-You receive a top GDS whose base layers are release 1.2's: only the
-metal and via masks listed in the release notes change. The partition is
-release 1.2's, its GDS, views and abstract unchanged, in all four slots.
-The partition still rejects a quota over 8 on its own port, but the top no
-longer sends one.
+The partition still rejects a quota of 0 or over 8 on its own port, and
+``make prove-quota-reject`` proves that answer on its pins, but the top no
+longer sends a quota over 8.
 
 Known limits and open items
 ---------------------------
@@ -414,20 +388,18 @@ figure and run.
 
 - ``scan_en`` and ``test_mode`` are held constant in both of sign-off's
   modes, so only the flows' mode times them. Each partition's controls come
-  on a ``buf_8`` chain of their own from the south test pins, which an ECO
-  stage adds to the routed top (``make eco-feeds-cedar_wbm``). A rebuilt
-  top that skips the stage misses their budget at ``u_port0``. Change both
-  controls only while the clocks are stopped, which is the usual practice
-  for them.
-- The same stage moves the input buffer of each ``macP_xrdy_ready`` away
-  from its partition's pin (300 um for ``u_port0``, 200 um for the others)
-  and fixes it as ``sg13g2_buf_2``. That gives the inputs 12 to 22 ps above
-  their minimum under the flows' early input margin and leaves 78 to 109
-  ps of their budget at the slow corner (runs 23). Keep those buffers and
-  wires if the west edge is changed.
-- The top is built against the partition's abstract and not against its
-  budgets, so a budget is met by the layout and not by construction. Any
-  rebuild of the top must be followed by flat timing (``make flat-modes``).
+  on a ``buf_8`` chain of their own from the south test pins, laid before
+  the clock tree and routed with the top's logic. Change both controls only
+  while the clocks are stopped, which is the usual practice for them.
+- ``macP_xrdy_ready`` and ``bwP_ready`` may reach their partition up to
+  0.2 ns before the mean clock arrival at its registers, and the partition
+  holds itself against that. Their input buffers stand by the die edge and
+  by the partition pin, and no cell is placed away from its logic for the
+  sake of delay.
+- Sign-off times the top against the partition's own timing views. The
+  top's flow holds each partition input to its budget with 0.08 ns of
+  setup margin, and flat timing (``make flat-modes``) measures the result.
+  Run it after any rebuild of either level.
 - ``bwP_data`` while ``bwP_valid`` is low is undefined and can change from
   cycle to cycle. Ignore it, as the valid and ready rule asks.
 - The top's grid has no Metal5 straps outside the free-list memories, and

@@ -907,11 +907,11 @@ them all as ``spare_*``.
 Changes made on spares
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 serves a write quota over 8 as 8 with five cells of the top's
+Release 1.3 served a write quota over 8 as 8 with five cells of the top's
 island ``spare_49``, the nearest to the command dispatch's quota
 registers: two inverters and two NOR2 for bits 0 and 1 and the
-multiplexer for bit 2. The other 14 cells of that island and the other 58
-islands of the top, and every island of the partition, are free. The
+multiplexer for bit 2. Release 1.4 lays the top out from the RTL with that
+change in its logic, so every island of both levels is free again. The
 table in Spare cells as placed lists the used cells by change.
 
 Hazards
@@ -1029,10 +1029,13 @@ been made since:
        ``cmd_quota`` 9 to 15 is served as one with quota 8 instead of being
        rejected (runs 24).
      - The command dispatch loads 8 into ``port_quota`` while
-       ``cmd_quota[3]`` is set. The top's layout keeps release 1.2's base
-       layers, built from the RTL with ``rtl/patches/release_1_2_quota.patch``
-       applied, and the change is made on spare cells by the metal-only
-       stage (section Spare cells).
+       ``cmd_quota[3]`` is set. Release 1.3 made the change on spare
+       cells of release 1.2's base layers by the metal-only stage. From
+       release 1.4 both levels are laid out from the RTL as it stands, so
+       the clamp is in the top's logic and every spare is free again.
+
+Release 1.4 is a new revision of the base layers and changes no RTL: none
+of its findings came from a failing test or a review of the function.
 
 Synthesis of the changed RTL gave 17,181 cells against 18,877, and the
 placed cells fell to 413,064 um2, which put the partition of 627.48 um at

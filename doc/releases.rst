@@ -6,7 +6,15 @@ RTL, the testbench, the constraints, the layout scripts, the sign-off
 configurations and the locked limits. The commits after it add run
 records, generated tables and notes only. To rebuild a release, check out
 its commit into a folder beside the locked limits and run ``make signoff``
-into an empty build folder, as its notes describe.
+into an empty build folder, as its notes describe. From release 1.4 on,
+``make release RUN_NAME="runs N"`` runs the whole release in order.
+
+Every earlier release is built by the scripts of its own commit. Release
+1.3's commit still holds the patch that turns its RTL back into release
+1.2's, the top's build in two steps (base layers, then the metal-only
+change from ``flow/cedar_wbm/quota_clamp.edit``) and the comparison with
+release 1.2's layouts, which later commits no longer have. Release 1.2's
+commit builds both levels from its RTL in one step.
 
 .. list-table::
    :header-rows: 1
