@@ -51,6 +51,77 @@ foreach control $::env(TEST_FEED_PORTS) {
   }
 }
 
+# Feed the top's own loads of each control the same way
+# Each control's port buffer drives a few gates at the top, test_mode the
+# reset bypasses of the core and ring resets, which lie up to 2.4 mm north
+# of the test pins. Repair strung about 20 small buffers on that way, and
+# the recovery of the reset trees behind them in the flows' mode fell to
+# 11 ps, so each such gate gets a chain too and the port buffer goes.
+foreach control $::env(TEST_FEED_PORTS) {
+  set bterm [$block findBTerm $control]
+  set port_net [$bterm getNet]
+  lassign [feed_pin_centre [$bterm getBBox]] port_x port_y
+  set port_buffers {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^input[0-9]+$} [$inst getName]]} {
+      lappend port_buffers $inst
+    }
+  }
+
+  # Gather the gates behind the port buffer and any buffers after it
+  set loads {}
+  set buffers {}
+  set todo $port_buffers
+  while {[llength $todo]} {
+    set buffer [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend buffers $buffer
+    foreach pin [[[$buffer findITerm X] getNet] getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match test_feed_* [$inst getName]]} {
+        lappend todo $inst
+      } else {
+        lappend loads $pin
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set buffer_net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  }
+  set index 0
+  foreach pin $loads {
+    lassign [feed_pin_centre [$pin getBBox]] pin_x pin_y
+    set dx [expr {$pin_x - $port_x}]
+    set dy [expr {$pin_y - $port_y}]
+    set stages [expr {max(2, int(ceil((abs($dx) + abs($dy)) / double($feed_pitch))) + 1)}]
+    set previous $port_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set fraction [expr {double($stage) / ($stages - 1)}]
+      set name "test_feed_${control}_top${index}_$stage"
+      set inst [odb::dbInst_create $block $feed_master $name]
+      $inst setLocation [expr {int($port_x + $fraction * $dx) + $feed_offset}] [expr {int($port_y + $fraction * $dy)}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $previous
+      set net [odb::dbNet_create $block "${name}_out"]
+      [$inst findITerm X] connect $net
+      lappend feed_cells $inst
+      lappend feed_nets $net
+      set previous $net
+    }
+    set load [$pin getInst]
+    $pin disconnect
+    $pin connect $previous
+    utl::info FLW 878 "Test-control feed: [$load getName]/[[$pin getMTerm] getName] at the top on $stages stages."
+    incr index
+  }
+}
+
 # Keep repair off the chains once they are whole
 foreach inst $feed_cells {
   $inst setDoNotTouch 1
