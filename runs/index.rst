@@ -306,3 +306,23 @@ from runs 23's. The release runs of runs 26 matched them.
      - -
      - 0
      - 453,791 and 244,906 um2 of cells
+   * - Proof of the partition's answer to a quota of 0 and 9 to 15 (27)
+     - ``wbm_port``
+     - be07d8c
+     - RTL proof with sby, and its bad case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Both levels against the partition's budgets, test feeds before the tree, port buffers by their pins (28)
+     - both
+     - ccc49e4
+     - GDS without fill, sign-off timing of both levels, flat in three modes
+     - +0.652 and +1.039 (flat +0.620)
+     - 0
+     - +0.106 and +0.117 (flat +0.036)
+     - -
+     - -
+     - -
