@@ -189,4 +189,15 @@ views-wbm_port:
 # Take the placed partition to GDS and views
 layout-wbm_port:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts-wbm_port grt-wbm_port route-wbm_port eco-wbm_port \
-	  gds-wbm_port views-wbm_port
+	  gds-wbm_port views-wbm_port picture-fill-wbm_port
+
+# Draw a corner of the filled partition: the page map memory's halo, where
+# the front-end fill shows beside the rows, with Metal5 and its fill
+PORT_FILL_WINDOW := 230 0 330 75
+PORT_FILL_LAYERS := 1/0 1/22 5/0 5/22 67/0 67/22
+.PHONY: picture-fill-wbm_port
+picture-fill-wbm_port:
+	@test -s $(PORT_FINAL)/6_final.gds || { echo "picture-fill-wbm_port: no partition GDS, run make gds-wbm_port"; exit 1; }
+	$(or $(PYTHON_EXE),python3) $(ROOT)/scripts/fill_picture.py $(PORT_FINAL)/6_final.gds $(PORT_FINAL)/wbm_port_fill.png \
+	  --cell wbm_port --window $(PORT_FILL_WINDOW) --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --show "$(PORT_FILL_LAYERS)"
