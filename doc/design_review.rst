@@ -273,3 +273,70 @@ The review of release 1.2 found one more case, in its documents.
        which names the run's commit.
      - The release 1.3 run, which writes ``doc/spare_cells.rst`` again.
      - passes: runs 26, the same figures in every document
+
+The review of release 1.3 found four more cases: one in its verification,
+two in the layouts and one in the way the release is run.
+
+.. list-table:: From the review of release 1.3
+   :header-rows: 1
+   :widths: 4 30 8 30 22 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 19
+     - Since release 1.3 the top loads 8 into a partition's ``cmd_quota``
+       for a quota of 9 to 15, so no partition inside the top sees a quota
+       over 8. The partition's own REJECT of such a write on its pins, and
+       its count in REJECTS, cannot be reached by the testbench, and a copy
+       of the RTL without that check passed every run.
+     - medium
+     - The partition's answer is proved on its own pins. A write with
+       quota 0 or 9 to 15 takes no index and is answered with one REJECT
+       with its OX_ID, counted in REJECTS, and a write with quota 1 to 8 is
+       rejected only with every index in use.
+     - ``make prove-quota-reject``, and its bad case
+       ``make prove-quota-reject-bad`` on a copy of the RTL without the
+       quota check.
+     - passes: runs 27, unbounded proof in 26.8 s, bad case fails with a
+       trace
+   * - 20
+     - The top was built against the partition's abstract, not its
+       budgets. The transfer-ready input met its minimum by 12 to 22 ps in
+       the flows' mode, only because a post-route stage moved its input
+       buffer 200 to 300 um away from its pin, and the test controls met
+       theirs only through a post-route feed stage.
+     - medium
+     - The top's flow reads budget views of the partition, the test
+       controls come on chains laid before the clock tree, both ready
+       inputs hold themselves against data 0.2 ns early, and the
+       post-route feed stage is gone.
+     - Flat timing of every partition port group in func, shift and the
+       flows' mode, at both corners and in all four slots, against 50 ps
+       of margin.
+     - partly run: runs 28 (layouts of commit ccc49e4) met every group
+       with at least 124 ps in all three modes; the release 1.4 run has not
+       been made
+   * - 21
+     - No run had checked metal density, and neither level was filled.
+     - medium
+     - Open: fill is not yet in the flow. Runs 29 measured the unfilled
+       layouts: every metal and Activ is below the kit's minimum at both
+       levels.
+     - drc with the kit's density rules at both levels, at the release
+       bars, and the rehearsal on the filled partition.
+     - fails: not yet run with the density rules; runs 29 shows that it
+       would fail on the unfilled layouts
+   * - 22
+     - The release was four steps run by hand, and runs 26 failed twice on
+       their order: the budget table without a run name, and the hand-off
+       refusing flat tables older than the extraction.
+     - low
+     - ``make release`` runs every step in order from a clean checkout
+       into an empty build folder and stops at the first that fails.
+     - The release 1.4 run.
+     - open: ``make release`` is written; the release 1.4 run has not
+       been made

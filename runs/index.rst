@@ -326,3 +326,13 @@ from runs 23's. The release runs of runs 26 matched them.
      - -
      - -
      - -
+   * - Density of the unfilled layouts with the kit's density rules (29)
+     - both
+     - 4a69e9f
+     - GDS without fill, the kit's density deck only
+     - -
+     - -
+     - -
+     - -
+     - density below the kit's minimum on every metal and Activ
+     - -

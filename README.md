@@ -77,10 +77,10 @@ Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place-wbm_port`, `make place-cedar_wbm` | layout of each level through placement |
-| `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; on the top's routed database the hold ECO stage (`make eco-cedar_wbm`) runs, then the stage that gives each partition's test controls a chain of their own (`make eco-feeds-cedar_wbm`); the top is built as base layers (`build/flow/cedar_wbm/base_final`) and then changed on its spare metal (`make metal-eco-cedar_wbm`, `make final-cedar_wbm`) |
-| `make synth-cedar_wbm_base` | synthesis of the top's base layers from the RTL with `rtl/patches/release_1_2_quota.patch` applied, which is release 1.2's RTL; `make synth-cedar_wbm` synthesizes the RTL as it stands for the equivalence check |
-| `make base-check`, `make base-check-bad` | the base top and the partition against release 1.2's layouts (`runs/release_1_2_layouts.sha256`), and the changed top, which must differ |
-| `make mask-diff`, `make mask-diff-bad` | the layers on which the changed top differs from its base, failing on any layer other than metal and via or on no change |
+| `make layout-wbm_port`, `make layout-cedar_wbm` | each level from placement to GDS and its views; each routed level then gets the hold ECO stage (`make eco-wbm_port`, `make eco-cedar_wbm`) on sign-off-like extraction; the top's flow reads the partition's budget views (`make budget-views-cedar_wbm`), and its test controls come on chains laid after global placement |
+| `make budget-views-check` | the budget views of a small partition against the checks that its budgets give, and a budget on a port that the view lacks, which must fail |
+| `make prove-quota-reject`, `make prove-quota-reject-bad` | the proof of the partition's answer to a write quota of 0 and 9 to 15 on its own pins, and its bad case on a copy of the RTL without the quota check |
+| `make mask-diff`, `make mask-diff-bad` | the layers on which the partition's metal-only rehearsal differs from the partition, failing on any layer other than metal, via and their fill, or on no change |
 | `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode (`FLAT_MODE=func`, `shift` or `flow`) or in all three with the summary `runs/flat_summary.txt` |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain at both levels and the four-state reset check, each with its bad case |
@@ -89,8 +89,9 @@ Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 | `make budget-table`, `make pin-order-check`, `make ir-report`, `make one-abstract`, `make unit-cells` | the generated budget table, the pin orders against the layouts, the IR drop of both levels with their sum per rail, the one-abstract check of the four slots, and the cells per unit |
 | `make handoff-bad` | every hand-off check on a broken input, where each must fail |
 | `make spare-table`, `make spare-table-bad`, `make spare-change-bad` | the generated table of each level's spare islands, their cells, area and reach, and the spares that each change uses (`doc/spare_cells.rst`), with its bad cases: a layout without an island, and an edit that names other spares than the layout uses |
-| `make metal-eco-wbm_port`, `make metal-eco-cedar_wbm` | a metal-only change on the spare cells of a routed level, from an edit file (`METAL_ECO_EDIT_LEVEL=FILE`; the partition's default is the rehearsal in `tests/cases/metal_eco`, the top's is the quota change `flow/cedar_wbm/quota_clamp.edit`), with the timing of every path through the used spares; `make metal-eco-bad` shows the refused edits |
-| `make signoff` | both levels rebuilt from the RTL to GDS (the top from its base layers through its metal-only change), each level's whole sign-off, then flat timing in three modes, scan shift, the four-state check, the spare table and its bad cases, the refused edits, the rehearsal's change, the base comparison and the mask list; it lists every step that failed |
+| `make metal-eco-wbm_port`, `make metal-eco-cedar_wbm` | a metal-only change on the spare cells of a routed level, from an edit file (`METAL_ECO_EDIT_LEVEL=FILE`; the partition's default is the rehearsal in `tests/cases/metal_eco`, and the top has none), with the timing of every path through the used spares; `make metal-eco-bad` shows the refused edits |
+| `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing in three modes, scan shift, the four-state check, the spare table and its bad cases, the refused edits, the rehearsal's change and the mask list; it lists every step that failed |
+| `make release RUN_NAME="runs N"` | the whole release from a clean checkout into an empty build folder, in order: `make signoff` with the extra DRC rules (`--record`), both levels at the release bars, the rehearsal and its sign-off, flat timing in three modes, the budget table, pin orders, IR report, one-abstract check, unit cells, spare table and the hand-off; it stops at the first step that fails and names it |
 | `make signoff-metal-eco` | the rehearsal's metal-only change on the routed partition and its whole sign-off |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs sign-off's
@@ -151,6 +152,23 @@ and tested the quota change, runs 25 made it on the top's spare metal, and
 runs 26 is release 1.3. The release notes list what was released and
 every known limit.
 
+Release 1.4, a base-layer revision of both levels, is in progress and not
+released. Landed for it: both levels built in one step from the RTL as it
+stands, the quota clamp included, with the base synthesis, the two-step
+top and the quota edit gone and the top's `[frozen]` table removed; the
+proof of the partition's answer to a quota of 0 and 9 to 15 with its bad
+case (runs 27); the port budgets split again with both ready inputs held
+against early data, budget views that the top's flow times the partition's
+pins against, test controls chained after global placement and the
+post-route feed stage gone, and the partition's port buffers by their pins
+(runs 28, layouts of commit ccc49e4, flat timing in three modes with at
+least 124 ps in every port group, not yet a sign-off run); the hold ECO
+stage on the routed partition; and `make release`. Still open for it:
+metal and front-end fill (runs 29: neither unfilled level meets the kit's
+density rules), drc with the density rules, and the release 1.4 run with
+its notes. Until then release 1.3 is the signed-off release, built from
+its own commit 5aa286e as `doc/releases.rst` says.
+
 Closed:
 
 - Specification, interface specification (every reset case included),
@@ -176,7 +194,7 @@ Closed:
   levels SIGNOFF PASS, the lock check included, the top's with its
   `[frozen]` table against release 1.2's base layers, and every project
   script passed (runs 26). The partition and the top's base layers equal
-  release 1.2's (`make base-check`).
+  release 1.2's (`make base-check` at that commit).
 - Spare cells: 27 islands in the partition and 59 in the top's spine and
   north strip, placed by a stage of each level's flow before the clock
   tree, with every register within 200 um of one and the partition at
@@ -215,21 +233,26 @@ Open:
 - The proofs of mutants 30 and 97 hide outputs that the partition does not
   read, and that of 98 compares the two landing contexts as a pair; that
   the RTL reads them only so was checked by reading it, not by a tool.
-- No run checked metal density.
+- Neither level is filled, and neither meets the kit's density rules (runs
+  29); drc has not been run with them.
 - A register added by a metal-only change would join no scan chain; the
   quota change adds none. At the top the spares take 7.3% of the
   standard-cell area, because the reach bound, not the cell count, sets
   their number there.
 - The partition's own reject of a quota over 8 can no longer be reached
   from the top, so no bench run exercises it: a copy without it passed
-  every run (runs 24). No mutant of the current draw falls there.
+  every run (runs 24). It is proved on the partition's pins instead (runs
+  27); that proof covers the answer's safety, not that it is given in time.
 - In shift mode the flat run has no removal check to time: with the
   synchronizers bypassed, the only asynchronous checks left are the 20
   synchronizer stages' recovery from the reset ports, whose hold the
   constraints cut. That row is reported and not counted.
-- The top is built against the partition's abstract, not its budgets. The
-  test controls meet theirs through the feed stage on the routed top, and
-  a rebuild of the top must be followed by flat timing.
+- In release 1.3 the top is built against the partition's abstract, not
+  its budgets, and the test controls meet theirs through the feed stage on
+  the routed top. The current build replaces both (runs 28), but no
+  sign-off run has been made on it yet. In the flows' mode the test_mode
+  tree is not timed as in a sign-off mode, and the top's own north and
+  south port buffers are not yet placed by their pins.
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than the north strip, because
   fencing it there overflowed (runs 03).
