@@ -177,12 +177,17 @@ eco-cedar_wbm:
 
 # Write the final database, DEF, netlist and GDS with the partitions and
 # memories merged, and draw the top and its spare islands
+# Metal fill goes into the database in the final stage's fill hook, none
+# within 5 um of a partition; Activ fill goes into the GDS.
 gds-cedar_wbm:
 	@test -s $(TOP_RESULTS)/5_route.odb || { echo "gds-cedar_wbm: no routed database, run make route-cedar_wbm"; exit 1; }
 	@test -s $(PORT_FINAL)/6_final.gds || { echo "gds-cedar_wbm: no partition GDS $(PORT_FINAL)/6_final.gds"; exit 1; }
 	@echo "gds-cedar_wbm: from $(TOP_RESULTS)/5_route.odb, partition GDS $(PORT_FINAL)/6_final.gds"
-	$(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds do-finish
+	python3 $(ROOT)/flow/fill_rules.py $(FILL_PLATFORM_RULES) $(TOP_FLOW)/fill_rules.json
+	LEVEL_FILL_RULES=$(TOP_FLOW)/fill_rules.json $(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds do-finish
+	@grep "^fill: " $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/6_1_fill.log
 	$(TOP_MAKE) WBM_PORT_GDS=$(PORT_FINAL)/6_final.gds do-gds
+	$(FILL_GDS_PYTHON) $(ROOT)/flow/gds_fill.py $(TOP_RESULTS)/6_final.gds --cell cedar_wbm --activ
 	rm -rf $(TOP_FINAL)
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \

@@ -11,6 +11,9 @@ LAYOUT_THREADS := 8
 # Spare islands, which the rule check keeps off the chains
 include $(ROOT)/flow/spares.mk
 
+# Fill rules and the top's TopMetal2 straps
+include $(ROOT)/flow/fill.mk
+
 # Port partition
 PORT_FLOW := $(BUILD)/flow/wbm_port
 PORT_CONFIG := $(ROOT)/flow/wbm_port/config.mk
@@ -142,11 +145,17 @@ eco-wbm_port:
 	cp $(PORT_RESULTS)/5_4_eco.odb $(PORT_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and GDS, and draw the partition
+# Metal fill goes into the database in the final stage's fill hook; TopMetal2
+# fill, with lanes under the top's straps, and Activ fill go into the GDS.
 gds-wbm_port:
 	@test -s $(PORT_RESULTS)/5_route.odb || { echo "gds-wbm_port: no routed database, run make route-wbm_port"; exit 1; }
 	@echo "gds-wbm_port: from $(PORT_RESULTS)/5_route.odb"
-	$(PORT_MAKE) do-finish
+	python3 $(ROOT)/flow/fill_rules.py $(FILL_PLATFORM_RULES) $(PORT_FLOW)/fill_rules.json --drop TopMetal2
+	LEVEL_FILL_RULES=$(PORT_FLOW)/fill_rules.json $(PORT_MAKE) do-finish
+	@grep "^fill: " $(PORT_FLOW)/logs/ihp-sg13g2/wbm_port/base/6_1_fill.log
 	$(PORT_MAKE) do-gds
+	$(FILL_GDS_PYTHON) $(ROOT)/flow/gds_fill.py $(PORT_RESULTS)/6_final.gds --cell wbm_port --activ \
+	  --topmetal2-lanes $(TOP_STRAP_OFFSET) $(TOP_STRAP_LANE_PITCH) --strap-width $(TOP_STRAP_WIDTH)
 	mkdir -p $(PORT_FINAL)
 	cp $(PORT_RESULTS)/6_final.def $(PORT_RESULTS)/6_final.gds $(PORT_RESULTS)/6_final.v \
 	  $(PORT_RESULTS)/6_final.sdc $(PORT_RESULTS)/6_final.spef $(PORT_FINAL)/

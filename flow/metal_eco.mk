@@ -9,6 +9,12 @@ METAL_ECO_LAYERS_wbm_port := Metal2-Metal5
 METAL_ECO_LAYERS_cedar_wbm := Metal2-TopMetal1
 METAL_ECO_ADJUST_wbm_port := Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15
 METAL_ECO_ADJUST_cedar_wbm := Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+METAL_ECO_FILL_wbm_port := --drop TopMetal2
+METAL_ECO_FILL_cedar_wbm :=
+METAL_ECO_PARTITIONS_wbm_port :=
+METAL_ECO_PARTITIONS_cedar_wbm := wbm_port
+METAL_ECO_GDS_FILL_wbm_port = --activ --topmetal2-lanes $(TOP_STRAP_OFFSET) $(TOP_STRAP_LANE_PITCH) --strap-width $(TOP_STRAP_WIDTH)
+METAL_ECO_GDS_FILL_cedar_wbm = --activ
 METAL_ECO_FLOW_wbm_port = $(PORT_FLOW)
 METAL_ECO_FLOW_cedar_wbm = $(TOP_FLOW)
 METAL_ECO_MAKE_wbm_port = $(PORT_MAKE)
@@ -32,6 +38,9 @@ METAL_ECO_TIMING_SDC_cedar_wbm := $(ROOT)/constraints/cedar_wbm.sdc
 
 # Run the edit, then write the final database, DEF, netlist, SPEF and GDS,
 # and the level's timing views and abstract
+# The edit takes the level's metal fill away and makes it again after
+# routing, by the level's rules; the GDS gets its Activ (and the partition's
+# TopMetal2) fill as in the level's own flow.
 define metal_eco_rule
 .PHONY: metal-eco-$(1)
 metal-eco-$(1):
@@ -44,6 +53,9 @@ metal-eco-$(1):
 	mkdir -p $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
 	  $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
 	  $$(METAL_ECO_FLOW_$(1))/reports/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)
+	python3 $(ROOT)/flow/fill_rules.py $(FILL_PLATFORM_RULES) $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/fill_rules.json \
+	  $$(METAL_ECO_FILL_$(1))
+	LEVEL_FILL_RULES=$$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/fill_rules.json FILL_PARTITIONS="$$(METAL_ECO_PARTITIONS_$(1))" \
 	ECO_ODB_IN=$$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.odb \
 	  ECO_ODB_OUT=$$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_1_fill.odb \
 	  ECO_EDIT=$$(METAL_ECO_EDIT_$(1)) ECO_SPARE_PREFIX=$(SPARE_PREFIX) ECO_LAYERS=$$(METAL_ECO_LAYERS_$(1)) \
@@ -51,12 +63,14 @@ metal-eco-$(1):
 	  ECO_REPORT_DIR=$$(METAL_ECO_FLOW_$(1))/reports/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) \
 	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/metal_eco.tcl \
 	  > $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_0_metal_eco.log 2>&1; \
-	  status=$$$$?; grep -h "FLW-098" $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_0_metal_eco.log; exit $$$$status
+	  status=$$$$?; grep -h "FLW-098\|FLW-0979\|^fill: " $$(METAL_ECO_FLOW_$(1))/logs/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_0_metal_eco.log; exit $$$$status
 	cp $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.sdc \
 	  $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_1_fill.sdc
 	cp $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/base/6_final.sdc \
 	  $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_final.sdc
 	$$(METAL_ECO_MAKE_$(1)) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
+	$(FILL_GDS_PYTHON) $(ROOT)/flow/gds_fill.py $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)/6_final.gds \
+	  --cell $(1) $$(METAL_ECO_GDS_FILL_$(1))
 	cd $$(METAL_ECO_FLOW_$(1))/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT) && \
 	  cp 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final.spef $$(METAL_ECO_FLOW_$(1))/$(METAL_ECO_VARIANT)/
 	@for corner in slow typ fast; do \

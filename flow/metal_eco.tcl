@@ -144,6 +144,15 @@ foreach edit $edits {
 }
 utl::info FLW 981 "Edit $::env(ECO_EDIT): [llength $used] spare cells, [llength $new_nets] new nets, [llength $edits] pin changes."
 
+# Take the metal fill away, so that none is left where the new wires run;
+# it is made again once they are routed
+source $::env(FLOW_FILL_TCL)
+set ::fill_partitions [expr {[info exists ::env(FILL_PARTITIONS)] ? $::env(FILL_PARTITIONS) : {}}]
+if {![file exists $::env(LEVEL_FILL_RULES)]} {
+  utl::error FLW 979 "No fill rules $::env(LEVEL_FILL_RULES)."
+}
+fill_destroy_all
+
 # Start the incremental route before the netlist changes
 set_routing_layers -signal $::env(ECO_LAYERS)
 foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
@@ -216,5 +225,8 @@ if {[eco_cells $block] ne $cells_before} {
   utl::error FLW 984 "Routing changed the cells, which a metal-only change must not."
 }
 check_antennas -report_file $::env(ECO_REPORT_DIR)/metal_eco_antennas.log
+
+# Fill again, by the level's own rules
+fill_level $::env(LEVEL_FILL_RULES)
 utl::info FLW 985 "Metal-only change done: [llength $used] spares used, [llength $rerouted] nets rerouted, no cell added, removed or moved."
 write_db $::env(ECO_ODB_OUT)

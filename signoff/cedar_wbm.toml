@@ -12,6 +12,11 @@ synth = "$build/synth/cedar_wbm/synth.v"
 def = "$build/flow/cedar_wbm/final/6_final.def"
 gds = "$build/flow/cedar_wbm/final/6_final.gds"
 
+# The kit's density rules, on the filled layout: metal fill in the database,
+# Activ fill (and the partition's TopMetal2 fill) in the GDS alone
+[decks]
+density = true
+
 # modes: the one constraint file reads SIGNOFF_MODE
 [[mode]]
 name = "func"

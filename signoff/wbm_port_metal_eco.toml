@@ -12,6 +12,11 @@ synth = "$build/synth/wbm_port/synth.v"
 def = "$build/flow/wbm_port/metal_eco/6_final.def"
 gds = "$build/flow/wbm_port/metal_eco/6_final.gds"
 
+# The kit's density rules, on the filled layout: metal fill in the database,
+# Activ fill (and the partition's TopMetal2 fill) in the GDS alone
+[decks]
+density = true
+
 # The change may use only the spare cells' metal: the cells, their places,
 # the netlist's logic, the ports, pins and outline of the routed partition
 # must stay as they are.

@@ -122,6 +122,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(CEDAR_WBM_DIR)/global_route.tcl
 # wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Metal fill
+# As in the partition: the flow's density fill in the hook, over the core and
+# the margins, none within 5 um of a partition, which brings its own; Activ
+# fill into the GDS alone.
+include $(WBM_PORT_FLOW_DIR)/../fill.mk
+export POST_DENSITY_FILL_TCL = $(WBM_PORT_FLOW_DIR)/../fill_hook.tcl
+export LEVEL_FILL_RULES ?= $(CEDAR_WBM_DIR)/../../build/flow/cedar_wbm/fill_rules.json
+export FILL_PARTITIONS = wbm_port
+
 # GDS
 # The partitions' layout is merged with the free-list memories.
 WBM_PORT_GDS ?= $(CEDAR_WBM_DIR)/../../build/flow/wbm_port/final/6_final.gds

@@ -18,7 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 10.0 -pitch 75.6 -offset 4.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.4 -offset 25.2
+# The TopMetal2 straps stand at the same heights over every partition slot,
+# and the partition's TopMetal2 fill keeps lanes there (flow/fill.mk).
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP_STRAP_WIDTH) -pitch $::env(TOP_STRAP_PITCH) \
+  -offset $::env(TOP_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

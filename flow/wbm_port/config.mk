@@ -107,3 +107,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(WBM_PORT_DIR)/global_route.tcl
 # Fill cells only, since the kit's decap cells break rule M1.b beside routed
 # wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Metal fill
+# The flow's density fill runs in the hook of the final stage's fill step,
+# over the core and the margins, with the rules that flow/fill_rules.py
+# writes for this level; USE_FILL stays off, so that the stock step only
+# copies the routed database for the hook. TopMetal2 fill and Activ fill are
+# drawn into the GDS alone (flow/gds_fill.py).
+include $(WBM_PORT_DIR)/../fill.mk
+export POST_DENSITY_FILL_TCL = $(WBM_PORT_DIR)/../fill_hook.tcl
+export LEVEL_FILL_RULES ?= $(WBM_PORT_DIR)/../../build/flow/wbm_port/fill_rules.json
