@@ -45,6 +45,9 @@ include tools/tools.mk
 # spare islands as placed
 -include scripts/spare_table.mk
 
+# density of each layer, on the filled layouts
+-include scripts/density.mk
+
 # masks that a metal-only change touches
 -include scripts/mask_diff.mk
 

@@ -48,6 +48,9 @@ check signoff-cedar_wbm signoff run signoff/cedar_wbm.toml --only lock,design,be
 # the floorplan rule check must fail on a bad floorplan
 check floorplan-rules-bad-case make --no-print-directory BUILD="$out_abs" check-floorplan-bad &
 
+# the density table must fail on a bad log
+check density-table-bad-case make --no-print-directory BUILD="$out_abs" density-table-bad &
+
 # budget views of a small partition, and a budget on a missing port
 check budget-views make --no-print-directory BUILD="$out_abs" budget-views-check &
 

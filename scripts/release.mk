@@ -11,7 +11,7 @@ RELEASE_STEPS := \
 	release-bars:signoff-wbm_port,signoff-cedar_wbm,SIGNOFF_CORES=$(RELEASE_CORES),SIGNOFF_FLAGS=--release \
 	rehearsal:signoff-metal-eco,SIGNOFF_CORES=$(RELEASE_CORES) \
 	flat-timing:flat-modes \
-	tables:budget-table,pin-order-check,ir-report,one-abstract,unit-cells,spare-table \
+	tables:budget-table,pin-order-check,ir-report,one-abstract,unit-cells,spare-table,density-table \
 	handoff:handoff
 
 .PHONY: release
