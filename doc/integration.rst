@@ -236,16 +236,21 @@ and Metal5 stripes that cross the memories' Metal4 straps, and the
 memories' ``VDDARRAY!`` is joined to ``VDD``.
 
 The top has its own Metal1 rails and TopMetal1 stripes outside the
-partitions, and TopMetal2 stripes, 6.0 um wide at a pitch of 50.4 um for
-each net, that run west to east over the whole die. These TopMetal2 stripes
+partitions, and TopMetal2 stripes, 6.0 um wide at a pitch of 52.71 um for
+each net (50.4 um up to release 1.3), ``VDD`` and ``VSS`` in turn every
+26.355 um, that run west to east over the whole die. These TopMetal2 stripes
 are the top's supply pins, which you feed. Where they cross a partition's
 TopMetal1 stripes of the same net, the top's grid joins them with vias, so
 each partition is supplied from the top's TopMetal2 only.
 
-Every slot is crossed by 12 of the top's TopMetal2 stripes of each net, so
-each partition is joined to the top's grid in the same way. Do not move the
-partitions off the pitch or change the stripes' pitch, since both views
-assume these joins.
+Every slot is crossed by 23 of the top's TopMetal2 stripes, 12 of ``VSS``
+and 11 of ``VDD``, at the same heights in every slot: 16.275 um above the
+partition's bottom edge and every 26.355 um from there, since the slots
+stand 24 half pitches apart. Each partition is therefore joined to the
+top's grid in the same way, and its own TopMetal2 fill leaves lanes under
+those stripes (section Fill and density). Do not move the partitions off
+the pitch or change the stripes' pitch, since both views and the
+partition's fill assume these joins.
 
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
@@ -253,6 +258,34 @@ figure comes from its sign-off run, and ``make ir-report`` (part of the
 hand-off) adds the two for each rail. In runs 18, as in runs 13, 14 and 16,
 the partition's worst drop was 0.085% on ``VDD`` and 0.091% on ``VSS``, the top's 0.116%
 and 0.095%, and the sums 0.202% and 0.186% against 3%.
+
+Fill and density
+----------------
+
+From release 1.4 both levels come filled, and each level's sign-off runs
+the kit's density rules. Do not add fill over the block: every layer that
+the kit's density rules bound is filled inside the outline, up to 1 um
+from its edge (Activ up to 1.5 um). Your own fill may come up to the
+outline.
+
+- Metal1 to Metal5 and TopMetal1 at both levels, and TopMetal2 at the top,
+  are filled in each level's database by the flow's density fill and
+  streamed into its GDS as fill shapes (datatype 22) in a cell of their
+  own, ``wbm_port_DEF_FILL`` and ``cedar_wbm_DEF_FILL``. The top's fill
+  stops 5 um short of each partition, which brings its own.
+- The partition's TopMetal2 fill, and Activ fill at both levels, are in
+  the GDS alone, flat in the level's own cell, outside every cell, memory
+  and partition. The partition's TopMetal2 fill keeps 3.5 um from the
+  top's TopMetal2 stripes, which is why their pitch changed.
+- GatPoly is above the kit's minimum without fill and has none.
+- None of the fill is in the DEF-based extraction's figures: the fill
+  shapes are floating, and sign-off's extraction, run on the partition
+  with and without its fill, gives the same capacitance on every net
+  (runs 30). If your extraction counts fill, expect slightly slower
+  wires than the released timing views give.
+
+``doc/density.rst`` gives each layer's density at both levels, as the
+kit's density deck measured it on the released GDS.
 
 Blockages and keep-outs
 -----------------------

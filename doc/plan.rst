@@ -645,8 +645,12 @@ Each partition has Metal1 rails, Metal5 stripes that cross the memories'
 Metal4 supply straps (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with
 ``VDDARRAY!`` joined to VDD), and TopMetal1 stripes that serve as its supply
 pins. The top has its own rails and Metal5 and TopMetal1 stripes outside
-the partitions. TopMetal2 stripes cover the whole die and connect down to
-the partitions' TopMetal1 pins.
+the partitions. TopMetal2 stripes, 6 um wide, VDD and VSS in turn every
+26.355 um (a pitch of 52.71 um per net, from release 1.4; 50.4 um before),
+cover the whole die and connect down to the partitions' TopMetal1 pins.
+The partition slots stand 632.52 um apart, 24 half pitches, so the stripes
+cross every partition at the same heights, 16.275 um above its bottom edge
+and every 26.355 um from there.
 
 The static IR drop of a partition adds to that of the top above it, so the
 limit of 3% per rail is shared out.
@@ -662,6 +666,50 @@ limit of 3% per rail is shared out.
      - 1.0%
    * - sum
      - 3.0%
+
+Fill and density
+----------------
+
+From release 1.4 both levels are filled as the chip team receives them,
+and both levels' sign-off runs the kit's density rules. Each level carries
+its own fill; the top has none over a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Where the fill lives
+     - Made by
+   * - Metal1 to Metal5, TopMetal1; TopMetal2 at the top
+     - each level's database, so that the routed database, its DEF and
+       its GDS agree
+     - the flow's density fill, after routing, over the core and the
+       margins, from a run-time copy of the platform's fill rules:
+       squares of 5 um (3, 2 or 1 um where 5 do not fit) 1.0 um apart and
+       0.45 um from other metal; TopMetal 10 x 5 um, 3.05 um apart and
+       3.5 um from other metal; 1 um inside the outline. None stays over
+       a memory on Metal1 to Metal4, or within 5 um of a partition
+   * - TopMetal2 of the partition
+     - the partition's GDS alone
+     - the project's GDS fill step: 10 x 10 um squares in the bands
+       between lanes that keep 3.5 um from the top's TopMetal2 stripes
+   * - Activ, both levels
+     - each level's GDS alone, flat in its top cell
+     - the project's GDS fill step: 4.5 um squares on a 5 um pitch,
+       1.5 um clear of every cell, memory and partition and of the outline
+   * - GatPoly
+     - none
+     - above the kit's minimum of 15% without fill at both levels
+
+The flow's density fill knows only routing layers, and the kit's filler
+fills only inside a seal ring, so the front-end and the partition's
+TopMetal2 fill are the project's own. The metal-only stage takes the
+database fill away before its edit and makes it again after routing, so
+that none stays where the new wires run.
+
+Sign-off's extraction reads the database without its fill shapes, so no
+timing, IR or power figure counts the fill's capacitance. The flows'
+extraction does not either.
 
 Clock trees and crossings
 -------------------------
