@@ -163,6 +163,12 @@ route-cedar_wbm:
 # are held to their budgets here too.
 TOP_ECO_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(PORT_BUDGET)/wbm_port_fast.lib
+# After the hold repair the memories' inputs are held under their slew limit
+# at the slow corner on the extracted wires (flow/eco_slew.tcl): sign-off
+# read one of them 23 ps over the limit where the flow read it just under.
+TOP_ECO_SLOW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(PORT_BUDGET)/wbm_port_slow.lib
+TOP_ECO_SLEW_TARGET := 0.55
 eco-cedar_wbm:
 	@test -s $(TOP_RESULTS)/5_3_fillcell.odb || { echo "eco-cedar_wbm: no routed database, run make route-cedar_wbm"; exit 1; }
 	@echo "eco-cedar_wbm: from $(TOP_RESULTS)/5_3_fillcell.odb"
@@ -173,7 +179,15 @@ eco-cedar_wbm:
 	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco.tcl \
 	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log; exit 1; }
 	@grep -A1 "^eco:\|FLW-0990" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_eco.log
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	ECO_LIBS="$(TOP_ECO_SLOW_LIBS)" ECO_ODB_IN=$(TOP_RESULTS)/5_4_eco.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_4_slew.odb \
+	  ECO_SDC=$(TOP_SDC) ECO_RC_TCL=$(KIT_DIR)/setRC.tcl ECO_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  ECO_LAYERS=Metal2-TopMetal1 ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  ECO_SLEW_MASTERS="RM_IHPSG13_1P_512x64_c2_bm_bist" ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) \
+	  ECO_REPORT_DIR=$(TOP_FLOW)/reports/ihp-sg13g2/cedar_wbm/base \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(ROOT)/flow/eco_slew.tcl \
+	  > $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_slew.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_slew.log; exit 1; }
+	@grep -h "FLW-099[1-5]\|^eco-slew:" $(TOP_FLOW)/logs/ihp-sg13g2/cedar_wbm/base/5_4_slew.log
+	cp $(TOP_RESULTS)/5_4_slew.odb $(TOP_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and GDS with the partitions and
 # memories merged, and draw the top and its spare islands
