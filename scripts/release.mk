@@ -3,13 +3,15 @@
 # Every step runs from a clean checkout into an empty build folder, and the
 # first step that fails stops the release and is named. Flat timing runs
 # again after the release bars, because each sign-off run writes its own
-# extraction, and the tables and the hand-off read that.
+# extraction, and the tables and the hand-off read that. The rehearsal
+# records its figures, as the levels do in the first step: on a new base
+# layout its record from the release before no longer holds.
 RELEASE_LOGS := $(BUILD)/release_logs
 RELEASE_CORES ?= 12
 RELEASE_STEPS := \
 	signoff:signoff,SIGNOFF_CORES=$(RELEASE_CORES),SIGNOFF_FLAGS=--record \
 	release-bars:signoff-wbm_port,signoff-cedar_wbm,SIGNOFF_CORES=$(RELEASE_CORES),SIGNOFF_FLAGS=--release \
-	rehearsal:signoff-metal-eco,SIGNOFF_CORES=$(RELEASE_CORES) \
+	rehearsal:signoff-metal-eco,SIGNOFF_CORES=$(RELEASE_CORES),SIGNOFF_FLAGS=--record \
 	flat-timing:flat-modes \
 	tables:budget-table,pin-order-check,ir-report,one-abstract,unit-cells,spare-table,density-table \
 	handoff:handoff
