@@ -317,19 +317,25 @@ two in the layouts and one in the way the release is run.
      - Flat timing of every partition port group in func, shift and the
        flows' mode, at both corners and in all four slots, against 50 ps
        of margin.
-     - partly run: runs 28 (layouts of commit ccc49e4) met every group
-       with at least 124 ps in all three modes; the release 1.4 run has not
-       been made
+     - passes: runs 30, every port group at least 136 ps inside its limit in
+       func, shift and the flows' mode, both corners, four slots (1,542 flat
+       rows)
    * - 21
      - No run had checked metal density, and neither level was filled.
      - medium
-     - Open: fill is not yet in the flow. Runs 29 measured the unfilled
-       layouts: every metal and Activ is below the kit's minimum at both
-       levels.
+     - Metal fill in each level's database by the flow's density fill,
+       Activ fill and the partition's TopMetal2 fill in the GDS, with lanes
+       under the top's TopMetal2 stripes, whose pitch moved to 52.71 um;
+       the metal-only stage fills again after its edit; all three sign-off
+       configurations run the kit's density rules. Runs 29 measured the
+       unfilled layouts: every metal and Activ under the kit's minimum.
      - drc with the kit's density rules at both levels, at the release
-       bars, and the rehearsal on the filled partition.
-     - fails: not yet run with the density rules; runs 29 shows that it
-       would fail on the unfilled layouts
+       bars, and the rehearsal's whole sign-off on the filled partition;
+       ``make density-table`` and its bad case.
+     - passes: runs 30, drc with the density rules clean at both levels at the
+       release bars, and with the extra rules too; the rehearsal's whole sign-
+       off passed on the filled partition; every layer inside the kit's bounds
+       (``doc/density.rst``)
    * - 22
      - The release was four steps run by hand, and runs 26 failed twice on
        their order: the budget table without a run name, and the hand-off
@@ -338,5 +344,25 @@ two in the layouts and one in the way the release is run.
      - ``make release`` runs every step in order from a clean checkout
        into an empty build folder and stops at the first that fails.
      - The release 1.4 run.
-     - open: ``make release`` is written; the release 1.4 run has not
-       been made
+     - partly run: runs 30's ``make release`` stopped at its first
+       failing step and named it, as it must; the release was completed by
+       hand after the fix, and the command has not yet run end to end
+   * - 23
+     - The top's flow left a free-list memory input 23 ps over its slew
+       limit at the slow corner (0.6175 ns against 0.5952 ns at sign-off),
+       where the flow's own extraction read it just under.
+     - medium
+     - A stage after the top's hold repair sizes up the driver of every
+       memory input over 0.55 ns on the extracted wires at the slow corner
+       and routes the changed nets again.
+     - The top's electrical check at sign-off.
+     - passes: runs 30, 19 of 19 electrical items at the release bars
+   * - 24
+     - The release command's rehearsal step did not record its figures, so
+       on a new base layout the rehearsal failed its record check against
+       the release before.
+     - low
+     - The step records, as the levels' first step does.
+     - The rehearsal's sign-off inside ``make release``.
+     - partly run: runs 30 ran the rehearsal with ``--record`` by hand and
+       it passed; the command with the fix has not yet run

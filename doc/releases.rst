@@ -50,3 +50,13 @@ commit builds both levels from its RTL in one step.
        dispatch, and the top's layout changes on the metal and via layers
        alone, on five spare cells over release 1.2's base layers. The
        partition is release 1.2's.
+   * - 1.4
+     - e565a6d
+     - runs 27 to 30
+     - `release_1.4.rst <release_1.4.rst>`_
+     - A base-layer revision: both levels built from the RTL as it
+       stands (the quota clamp in the logic), the top timed against the
+       partition's budgets with every port group at least 136 ps inside
+       its limit, both levels filled and checked with the kit's density
+       rules, and one release command. Signed off at the release bars;
+       the top's TopMetal2 supply stripes moved to a 52.71 um pitch.

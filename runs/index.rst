@@ -9,9 +9,11 @@ not reached or the figure was not measured in that run.
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
 with. Its rows for both levels and for the metal-only rehearsal
-(``wbm_port_metal_eco``) come from the ``--record`` runs of runs 26, which
-moved only the power, the top's wire length and the top's synthesis count
-from runs 23's. The release runs of runs 26 matched them.
+(``wbm_port_metal_eco``) come from the ``--record`` runs of runs 30: the
+partition's and the top's from the first release run (the top's failed
+only its electrical check, on the build before the slew fix, and the
+fixed top's release-bar run matched them), the rehearsal's from its run
+after the fix.
 
 .. list-table::
    :header-rows: 1
@@ -335,4 +337,14 @@ from runs 23's. The release runs of runs 26 matched them.
      - -
      - -
      - density below the kit's minimum on every metal and Activ
+     - -
+   * - Release 1.4: filled base layers, the top against the budgets, and the release steps (30)
+     - both
+     - 9a572ae, top ECO e565a6d
+     - GDS with fill, both levels SIGNOFF PASS at the release bars with density; flat in three modes
+     - +0.652 and +1.222 (flat +0.620)
+     - 0
+     - +0.106 and +0.123 (flat +0.046)
+     - -
+     - clean with the density rules; extra rules clean
      - -

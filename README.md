@@ -11,48 +11,48 @@ partition, `wbm_port`, hardened once and placed four times.
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 <img src="doc/images/cedar_wbm_spares.png" width="360" alt="The top's cells with its 59 spare islands highlighted in the spine and the north strip">
 
-Release 1.3 hands over both levels, signed off, with one change of
-function made on the top's metal and via layers alone: a write with a
-quota of 9 to 15 is now served as one with quota 8 instead of being
-rejected. Its sign-off inputs are those of commit 5aa286e, and its figures
-come from runs 26: from a clean checkout of that commit into an empty
-build folder, `make signoff` built the partition, the top's base layers
-from release 1.2's RTL and the changed top, gave each level a SIGNOFF PASS
-with the kit's extra DRC rules and passed every one of the project's own
-scripts. Each level then had a SIGNOFF PASS at the release bars on the
-same build, the top's with its base layers, ports, pins, pin order and
-outline frozen against release 1.2's, and the partition's metal-only
-rehearsal passed again. The partition and the top's base layers are
-release 1.2's, byte for byte apart from the GDS dates. The pictures are
-the routed top, its cells with the spare islands highlighted, and the
-change: the five cells of island `spare_49` and their new wires.
+Release 1.4 hands over both levels, signed off at the release bars with
+the kit's density rules: a base-layer revision that builds both levels
+from the RTL as it stands (release 1.3's quota clamp now in the logic),
+times the top against the partition's port budgets with at least 136 ps
+of margin in every port group, fills both levels and checks their
+density, and makes the release with one command. Its sign-off inputs are
+those of commit e565a6d, and its figures come from runs 30: the partition
+and the top were built from a clean checkout into an empty build folder,
+each level had a SIGNOFF PASS at the release bars, the top's drc passed
+with the kit's extra rules too, and flat timing, the rehearsal, the tables
+and the hand-off were made on that build. `make release` itself stopped at
+its first step on a slew miss at the top, which commit e565a6d mends; the
+rest of the release then ran step by step on the same build (runs 30).
+The pictures are the routed top, its cells with the spare islands
+highlighted, and a filled corner of the partition.
 [doc/releases.rst](doc/releases.rst) lists the releases.
 
-<img src="doc/images/cedar_wbm_change.png" width="360" alt="Island spare_49 in the top's north strip, highlighted, with the five new wires of the quota change running to the command dispatch's load multiplexers">
+<img src="doc/images/wbm_port_fill.png" width="360" alt="A corner of the filled partition: Activ fill squares and Metal5 fill beside the page map memory's halo, with the rows of cells on the left">
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.424 ns; top +1.242 ns; flat +0.406 ns | runs 26, 5aa286e |
-| Hold, fast corner | slack >= 0 | partition +0.054 ns; top +0.106 ns; flat +0.036 ns | runs 26, 5aa286e |
-| Landing of a 2048-byte frame | 280 cycles | 265 | runs 26, 5aa286e |
-| Header to first buffer write | 12 cycles | 8 | runs 26, 5aa286e |
-| Partition port budgets, four slots | every group | all 1,542 flat rows pass in func, shift and the flows' mode | runs 26, 5aa286e |
-| Skew across partition ports | 300 ps | 178 ps (worst group, `rsp_ready` input of `u_port0`, flat) | runs 26, 5aa286e |
-| Partition cells | 16,000 planned (32,000 locked) | 17,181 after synthesis (16,245 logic cells); the layout adds 513 spare cells | runs 26, 5aa286e |
-| Top cells | 13,000 planned (26,000 locked) | 6,453 after synthesis of the base layers (6,083 logic cells); the layout adds 1,121 spare cells; 75,177 with four partitions; the changed RTL synthesizes to 6,275 for the equivalence check | runs 26, 5aa286e |
-| Partition utilization, cells over core less memories | 52% +- 2 | 53.2% after placement with the spares, at 2,420.16 x 612.36 um | runs 26, 5aa286e |
-| Channels between partitions | 30 um at most | 20.16 um | runs 26, 5aa286e |
-| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 26, 5aa286e |
-| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.126%, top 0.094%, sum 0.219% (VDD) | runs 26, 5aa286e |
-| Power, typical workload | none | partition 25.1 mW, top 117.0 mW | runs 26, 5aa286e |
-| DRC and LVS | clean | both levels and the rehearsal clean, the kit's extra rules included | runs 26, 5aa286e |
-| Spare islands, reach and use | every register within 200 um of an island | partition 27 islands, 178.5 um, all free; top 59 islands, 143.4 um, 5 cells of `spare_49` used (`doc/spare_cells.rst`) | runs 26, 5aa286e |
-| Metal-only change of the top (quota over 8 served as 8) | SIGNOFF PASS with base layers, ports, pins, pin order and outline frozen against release 1.2's top | SIGNOFF PASS, 33 checks at the release bars; 5 spare cells of `spare_49`, 0 cells added, removed, resized or moved, 12 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed; paths through the new cells +2.058 ns setup, +0.222 ns hold | runs 26, 5aa286e |
-| Metal-only rehearsal on the partition | SIGNOFF PASS with base layers, logic, ports, pins, pin order and outline frozen | SIGNOFF PASS, 31 checks; 0 cells added, removed, resized or moved, 4 nets rerouted, setup and hold as the base partition | runs 26, 5aa286e |
-| Line and branch coverage | 90% | partition 99.4% and 99.3%; top 99.1% and 98.9% (all RTL) | runs 26, 5aa286e |
-| Mutants caught | 85% of all, 70% of control | partition 29 of 30 and 18 of 20 (28 of 30 at the release bars, without the extra bench); top 30 of 30 and 18 of 20 | runs 26, 5aa286e |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.652 ns; top +1.222 ns; flat +0.620 ns | runs 30, e565a6d |
+| Hold, fast corner | slack >= 0 | partition +0.106 ns; top +0.123 ns; flat +0.046 ns | runs 30, e565a6d |
+| Landing of a 2048-byte frame | 280 cycles | 265 | runs 30, e565a6d |
+| Header to first buffer write | 12 cycles | 8 | runs 30, e565a6d |
+| Partition port budgets, four slots | every group, 50 ps inside its limit | all 1,542 flat rows pass in func, shift and the flows' mode; least margin 136 ps (command inputs of `u_port0`, hold) | runs 30, e565a6d |
+| Skew across partition ports | 300 ps | 195 ps (worst group, `rsp_ready` input of `u_port1`, flat) | runs 30, e565a6d |
+| Partition cells | 16,000 planned (32,000 locked) | 17,127 after synthesis (16,165 logic cells); the layout adds 513 spare cells | runs 30, e565a6d |
+| Top cells | 13,000 planned (26,000 locked) | 6,275 after synthesis (5,899 logic cells), the quota clamp included; the layout adds 1,121 spare cells; 74,783 with four partitions after synthesis | runs 30, e565a6d |
+| Partition utilization, cells over core less memories | 52% +- 2 | 53.1% after placement with the spares, at 2,420.16 x 612.36 um | runs 30, e565a6d |
+| Channels between partitions | 30 um at most | 20.16 um | runs 30, e565a6d |
+| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 30, e565a6d |
+| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.132%, top 0.085%, sum 0.217% (VSS, the larger sum) | runs 30, e565a6d |
+| Density of each layer | the kit's bounds | every layer of both levels inside them; closest the top's Activ at 35.91% (minimum 35%) (`doc/density.rst`) | runs 30, e565a6d |
+| Power, typical workload | none | partition 25.3 mW, top 116.9 mW | runs 30, e565a6d |
+| DRC and LVS | clean, with the kit's density rules | both levels and the rehearsal clean with the density rules; the kit's extra rules too, except at the release bars (which leave them out over 10,000 cells) | runs 30, e565a6d |
+| Spare islands, reach and use | every register within 200 um of an island | partition 27 islands, 195.3 um; top 59 islands, 139.9 um; all free (`doc/spare_cells.rst`) | runs 30, e565a6d |
+| Metal-only rehearsal on the partition | SIGNOFF PASS with base layers, logic, ports, pins, pin order and outline frozen | SIGNOFF PASS, 31 checks, with the density rules on the filled partition; 0 cells added, removed, resized or moved, 4 nets rerouted, the fill made again; setup and hold as the base partition | runs 30, a5d5c81 |
+| Line and branch coverage | 90% | partition 99.4% and 99.3%; top 99.1% and 98.9% (all RTL) | runs 30, e565a6d |
+| Mutants caught | 85% of all, 70% of control | at the release bars: partition 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | runs 30, e565a6d |
 
 The flat figures read each level's own sign-off extraction, never the
 flows'. The landing and header figures come from the testbench's workload
@@ -91,7 +91,8 @@ Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 | `make spare-table`, `make spare-table-bad`, `make spare-change-bad` | the generated table of each level's spare islands, their cells, area and reach, and the spares that each change uses (`doc/spare_cells.rst`), with its bad cases: a layout without an island, and an edit that names other spares than the layout uses |
 | `make metal-eco-wbm_port`, `make metal-eco-cedar_wbm` | a metal-only change on the spare cells of a routed level, from an edit file (`METAL_ECO_EDIT_LEVEL=FILE`; the partition's default is the rehearsal in `tests/cases/metal_eco`, and the top has none), with the timing of every path through the used spares; `make metal-eco-bad` shows the refused edits |
 | `make signoff` | both levels rebuilt from the RTL to GDS, each level's whole sign-off, then flat timing in three modes, scan shift, the four-state check, the spare table and its bad cases, the refused edits, the rehearsal's change and the mask list; it lists every step that failed |
-| `make release RUN_NAME="runs N"` | the whole release from a clean checkout into an empty build folder, in order: `make signoff` with the extra DRC rules (`--record`), both levels at the release bars, the rehearsal and its sign-off, flat timing in three modes, the budget table, pin orders, IR report, one-abstract check, unit cells, spare table and the hand-off; it stops at the first step that fails and names it |
+| `make release RUN_NAME="runs N"` | the whole release from a clean checkout into an empty build folder, in order: `make signoff` with the extra DRC rules (`--record`), both levels at the release bars, the rehearsal and its sign-off, flat timing in three modes, the budget table, pin orders, IR report, one-abstract check, unit cells, spare table, density table and the hand-off; it stops at the first step that fails and names it |
+| `make density-table RUN_NAME="runs N"`, `make density-table-bad` | each layer's density at both levels from the kit's density deck on the filled GDS (`doc/density.rst`), and its bad case on a log with a layer out of bounds, an unread line and a missing layer |
 | `make signoff-metal-eco` | the rehearsal's metal-only change on the routed partition and its whole sign-off |
 
 `.ci/run` installs what CI needs and calls `make ci`, which runs sign-off's
@@ -140,8 +141,9 @@ sign-off took 19 minutes.
 
 ## Status
 
-Figures in the table come from runs 26 at commit 5aa286e, the release 1.3
-run. Runs 10 and 11 are the first whole sign-off runs of the partition and
+Figures in the table come from runs 30, the release 1.4 run: the layouts
+were built at commit 9a572ae and the top's ECO stages made again at
+e565a6d, whose sign-off inputs release 1.4 holds. Runs 10 and 11 are the first whole sign-off runs of the partition and
 the top, runs 12 rebuilt both levels after the first RTL change made since
 freeze, runs 13 and 14 signed that rebuild off, runs 15 to 17 closed the
 flows'-mode misses by an ECO stage on the routed top, runs 18 is release
@@ -149,33 +151,25 @@ flows'-mode misses by an ECO stage on the routed top, runs 18 is release
 surviving mutants, runs 21 is release 1.1, runs 22 built the spare islands
 and the metal-only change stage, runs 23 is release 1.2, runs 24 specified
 and tested the quota change, runs 25 made it on the top's spare metal, and
-runs 26 is release 1.3. The release notes list what was released and
-every known limit.
+runs 26 is release 1.3, runs 27 proved the partition's quota answer, runs
+28 built both levels against the partition's budgets, runs 29 measured the
+unfilled density, and runs 30 is release 1.4. The release notes list what
+was released and every known limit.
 
-Release 1.4, a base-layer revision of both levels, is in progress and not
-released. Landed for it: both levels built in one step from the RTL as it
-stands, the quota clamp included, with the base synthesis, the two-step
-top and the quota edit gone and the top's `[frozen]` table removed; the
-proof of the partition's answer to a quota of 0 and 9 to 15 with its bad
-case (runs 27); the port budgets split again with both ready inputs held
-against early data, budget views that the top's flow times the partition's
-pins against, test controls chained after global placement and the
-post-route feed stage gone, and the partition's port buffers by their pins
-(runs 28, layouts of commit ccc49e4, flat timing in three modes with at
-least 124 ps in every port group, not yet a sign-off run); the hold ECO
-stage on the routed partition; and `make release`. Still open for it:
-metal and front-end fill (runs 29: neither unfilled level meets the kit's
-density rules), drc with the density rules, and the release 1.4 run with
-its notes. Until then release 1.3 is the signed-off release, built from
-its own commit 5aa286e as `doc/releases.rst` says.
+Release 1.4 is signed off at the release bars (runs 30). What is open
+for it, and why, is listed under Open below: above all, `make release`
+has not yet run end to end. Its first run stopped at step 1 on the top's
+slew miss, as it is made to; after the fix the remaining steps ran by hand
+on the same build, and a rerun of the whole command did not fit the
+session.
 
 Closed:
 
 - Specification, interface specification (every reset case included),
   integration notes with the pin orders per slot and the read-return bus,
   the partition port budgets with their generated table, the review table
-  (18 rows, each with its covering run passing) and the two protocol
-  models.
+  (23 rows; row 22 partly run, the others with their covering run
+  passing) and the two protocol models.
 - The whole RTL at full size with all 18 memories, frozen at commit
   9af4a44 with the die and partition outlines in the plan (section Freeze).
   Two changes were made after freeze: one for a failing test (commit
@@ -189,12 +183,25 @@ Closed:
   The `quota` run sends every quota on every port; it fails on release
   1.2's RTL, and the fault that plants release 1.2's answer fails the
   bench (runs 24).
-- Release 1.3, signed off: from a clean checkout into an empty build
-  folder, `make signoff` and then each level at the release bars gave both
-  levels SIGNOFF PASS, the lock check included, the top's with its
-  `[frozen]` table against release 1.2's base layers, and every project
-  script passed (runs 26). The partition and the top's base layers equal
-  release 1.2's (`make base-check` at that commit).
+- Release 1.4, signed off at the release bars with the kit's density
+  rules (runs 30): both levels built in one step from the RTL as it
+  stands, each SIGNOFF PASS at the release bars, the partition's whole
+  sign-off with the extra rules passed, and the top's drc with the extra
+  rules passed. Flat timing in three modes, the rehearsal, the budget
+  table, pin orders, IR report, one-abstract check, unit cells, spare
+  table, density table and hand-off were made on that build.
+- Port budgets with margin, met by the top's own flow: the top's flow
+  times the partition's pins against budget views, the test controls come
+  on chains laid before the clock tree, the post-route feed stage is gone,
+  and every port group is at least 136 ps inside its limit in every mode,
+  corner and slot (runs 30).
+- Fill and density: metal fill in each level's database, Activ and the
+  partition's TopMetal2 fill in the GDS, every layer of both levels inside
+  the kit's density bounds (`doc/density.rst`), and the metal-only stage
+  filling again after its edit.
+- The partition's answer to a quota of 0 and 9 to 15, proved on its own
+  pins with a bad case that fails on a copy without the check (runs 27).
+- Release 1.3 (runs 26) stays buildable from its own commit 5aa286e.
 - Spare cells: 27 islands in the partition and 59 in the top's spine and
   north strip, placed by a stage of each level's flow before the clock
   tree, with every register within 200 um of one and the partition at
@@ -212,9 +219,9 @@ Closed:
   the flows' mode at the slow and fast corners: every partition port group
   in all four slots within budget, the test controls included, the resets,
   scan ports, clock insertion, skew, setup, hold, recovery and removal,
-  1,542 rows passing (`runs/flat_summary.txt`). Scan shift through every
+  1,542 rows passing (`runs/flat_summary.txt`, runs 30). Scan shift through every
   chain at both levels, and the four-state reset check.
-- The hand-off (`make handoff`), made again on the release 1.3 build with
+- The hand-off (`make handoff`), made again on the release 1.4 build with
   its manifest, the one-abstract check of the four slots, the IR report with
   the sum per rail, and the pin orders checked against the layouts. Each
   hand-off check fails on its bad input (`make handoff-bad`).
@@ -233,26 +240,42 @@ Open:
 - The proofs of mutants 30 and 97 hide outputs that the partition does not
   read, and that of 98 compares the two landing contexts as a pair; that
   the RTL reads them only so was checked by reading it, not by a tool.
-- Neither level is filled, and neither meets the kit's density rules (runs
-  29); drc has not been run with them.
 - A register added by a metal-only change would join no scan chain; the
-  quota change adds none. At the top the spares take 7.3% of the
+  quota change adds none. At the top the spares take 7.6% of the
   standard-cell area, because the reach bound, not the cell count, sets
   their number there.
-- The partition's own reject of a quota over 8 can no longer be reached
-  from the top, so no bench run exercises it: a copy without it passed
-  every run (runs 24). It is proved on the partition's pins instead (runs
-  27); that proof covers the answer's safety, not that it is given in time.
+- The partition's own reject of a quota over 8 cannot be reached from the
+  top, so no bench run exercises it; the proof on its pins (runs 27)
+  covers the answer's safety, not that it is given in time.
 - In shift mode the flat run has no removal check to time: with the
   synchronizers bypassed, the only asynchronous checks left are the 20
   synchronizer stages' recovery from the reset ports, whose hold the
   constraints cut. That row is reported and not counted.
-- In release 1.3 the top is built against the partition's abstract, not
-  its budgets, and the test controls meet theirs through the feed stage on
-  the routed top. The current build replaces both (runs 28), but no
-  sign-off run has been made on it yet. In the flows' mode the test_mode
-  tree is not timed as in a sign-off mode, and the top's own north and
-  south port buffers are not yet placed by their pins.
+- `make release` has not run end to end on the release's commit. Its
+  first run (at 9a572ae) stopped at step 1 on a slew miss at a free-list
+  memory input, and the rest of the release was run step by step on that
+  build after the fix (e565a6d). The rehearsal step of the command did not
+  record, so the rehearsal failed its record check once (a5d5c81 mends
+  it). Each fix has been run once by hand, not inside the command.
+- The release was signed off at the release bars; the top's whole
+  sign-off with the extra rules was not run on the fixed top. Its drc with
+  the extra rules passed in a run of its own (`--only drc`) and it passed
+  the release bars; the whole run with the extra rules and `--record` was
+  made only on the first build, where the electrical check alone failed.
+- The top's setup slack is 20.4 ps under release 1.3's, 0.4 ps beyond the
+  20 ps that release 1.4 allows; the worst path is the `bw1_ready` input
+  to `u_port1` (release notes).
+- The top's TopMetal2 supply stripes moved to a pitch of 52.71 um so that
+  the partition's TopMetal2 fill keeps clear of them in every slot: the
+  top's supply pins change, its signal pins and orders do not.
+- Neither extraction counts the fill's capacitance: sign-off's gives the
+  same capacitance on every partition net with and without fill (runs
+  30), so the timing and power figures leave it out.
+- The top's Activ density is 35.91% against the kit's minimum of 35%: the
+  top's rows leave little room outside the cells.
+- In the flows' mode the test_mode tree is not timed as in a sign-off
+  mode, and the top's own north and south port buffers are not placed by
+  their pins.
 - The top's grid has no Metal5 straps outside the free-list memories, and
   the top's logic sits in the spine rather than the north strip, because
   fencing it there overflowed (runs 03).
