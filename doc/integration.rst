@@ -255,9 +255,9 @@ partition's fill assume these joins.
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
 figure comes from its sign-off run, and ``make ir-report`` (part of the
-hand-off) adds the two for each rail. In runs 18, as in runs 13, 14 and 16,
-the partition's worst drop was 0.085% on ``VDD`` and 0.091% on ``VSS``, the top's 0.116%
-and 0.095%, and the sums 0.202% and 0.186% against 3%.
+hand-off) adds the two for each rail. In runs 30 (release 1.4) the
+partition's worst drop was 0.087% on ``VDD`` and 0.132% on ``VSS``, the
+top's 0.110% and 0.085%, and the sums 0.198% and 0.217% against 3%.
 
 Fill and density
 ----------------

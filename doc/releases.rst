@@ -7,7 +7,9 @@ configurations and the locked limits. The commits after it add run
 records, generated tables and notes only. To rebuild a release, check out
 its commit into a folder beside the locked limits and run ``make signoff``
 into an empty build folder, as its notes describe. From release 1.4 on,
-``make release RUN_NAME="runs N"`` runs the whole release in order.
+``make release RUN_NAME="runs N"`` runs the whole release in order;
+release 1.4 itself was completed step by step after that command stopped
+at its first step (runs 30).
 
 Every earlier release is built by the scripts of its own commit. Release
 1.3's commit still holds the patch that turns its RTL back into release
