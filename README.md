@@ -99,12 +99,13 @@ Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 lock, design, bench, coverage, mutants and faults checks at both levels,
 synthesis and placement of the partition with its constraint, supply and
 floorplan rule checks, equivalence of the placed netlist with the RTL, the
-early sign-off of both levels, and the bad cases of the floorplan rule
-check, its spare-flop rule and the spare table. A local run of `.ci/run`
-with an empty HOME took 8 minutes 13 seconds (11 of 11 passing, the
-slowest check 490 s) at commit 9a2f9b1, beside other work on the machine,
-within the 20 minutes that CI aims at. The commits after it change only
-documents, run records and generated tables.
+early sign-off of both levels, the proof of the partition's quota answer
+and its bad case, the budget views, and the bad cases of the floorplan
+rule check, its spare-flop rule, the spare table and the density table. A
+local run of `.ci/run` with an empty HOME took 9 minutes 47 seconds (15 of
+15 passing, the slowest check 584 s) at commit 40c0beb, beside no other
+run, within the 20 minutes that CI aims at. The commits after it change
+only documents.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
