@@ -128,13 +128,16 @@ in the command's order.
      - drc passed, 862 KLayout rules and the density rules, 0 markers
    * - ``wbm_port_metal_eco``
      - whole sign-off with the extra and density rules
-     - first SIGNOFF FAIL on ``record`` alone (release 1.3's figures); then, with ``--record``, SIGNOFF PASS, 31 passed, base layers, logic, ports, pins, pin order and outline frozen with 0 changes
+     - first SIGNOFF FAIL on ``record`` alone (release 1.3's figures);
+       then, with ``--record``, SIGNOFF PASS, 31 passed, base layers,
+       logic, ports, pins, pin order and outline frozen with 0 changes
 
 Flat timing passed 1,542 rows in func, shift and the flows' mode. The
 budget table, pin orders (signal orders unchanged; the generated file
 changed in the top's supply stripes and read-return placement), IR
 report, one-abstract check, unit cells, spare table (all islands free) and
-density table were made again, and the hand-off was made with 48 files matching its manifest.
+density table were made again, and the hand-off was made: 47 files and
+its manifest, matching the manifest's SHA-256 sums.
 
 Figures
 -------
