@@ -166,6 +166,7 @@ module wbm_exchange_control
   logic [XID_W-1:0]  complete_rxid;
   logic              abort_valid;
   logic [XID_W-1:0]  abort_rxid;
+  logic [EXCHANGES-1:0] abort_landed;
 
   logic              cancel_request;
   logic              command_index_ok;
@@ -193,10 +194,18 @@ module wbm_exchange_control
         complete_valid = 1'b1;
         complete_rxid = XID_W'(i);
       end
-      if (abort_ready[i]) begin
+      if (abort_ready[i] && abort_landed[i]) begin
         abort_valid = 1'b1;
         abort_rxid = XID_W'(i);
       end
+    end
+  end
+
+  // aborted exchanges with no frame still landing
+  always_comb begin
+    for (int i = 0; i < EXCHANGES; i++) begin
+      abort_landed[i] = !(busy_valid[0] && busy_rxid[0] == XID_W'(i)) &&
+                        !(busy_valid[1] && busy_rxid[1] == XID_W'(i));
     end
   end
 
@@ -242,12 +251,14 @@ module wbm_exchange_control
         SEQ_IDLE: begin
           read_word <= '0;
           page_step <= '0;
-          if (start_valid) begin
+          // Take a job only once its wait on the MAC or the buffer port is
+          // over, so that a stalled port never holds up the commands.
+          if (start_valid && xrdy_idle) begin
             state <= SEQ_READ;
             job <= JOB_START;
             job_rxid <= start_rxid;
             job_pages <= start_pages;
-          end else if (abort_valid) begin
+          end else if (abort_valid && tally_idle && xrdy_idle) begin
             state <= SEQ_READ;
             job <= JOB_ABORT;
             job_rxid <= abort_rxid;
@@ -496,7 +507,7 @@ module wbm_exchange_control
 
     case (state)
       SEQ_IDLE: begin
-        start_taken = start_valid;
+        start_taken = start_valid && xrdy_idle;
       end
 
       // take a free index and write word 0 with the registers

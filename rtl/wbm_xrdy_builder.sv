@@ -34,7 +34,9 @@ module wbm_xrdy_builder
   logic              word_last;
   logic              word_ready;
 
-  assign idle = !busy;
+  // Idle only once the MAC has taken the last word, so that an abort waits
+  // for the whole XFER_RDY
+  assign idle = !busy && !mac_xrdy_valid;
 
   // hold the burst and step through its nine words
   always_ff @(posedge clk or negedge rst_n) begin
