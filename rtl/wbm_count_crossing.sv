@@ -4,6 +4,7 @@ module wbm_count_crossing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] gray,
+  input  logic        hold,
   output logic [15:0] count
 );
 
@@ -23,8 +24,12 @@ module wbm_count_crossing (
     end
   end
 
+  // Read 0 while the receive side's flush is seen, because its count is
+  // reloaded then and may jump by more than one step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count <= 16'd0;
+    end else if (hold) begin
       count <= 16'd0;
     end else begin
       count <= binary;

@@ -144,6 +144,7 @@ module wbm_landing
   logic       discard;
   logic       slot_ready;
   logic [1:0] read_slot;
+  logic       rx_flush;
 
   wbm_slot_crossing u_slot_crossing (
     .core_clk(core_clk),
@@ -161,7 +162,8 @@ module wbm_landing
     .discard(discard),
     .slot_ready(slot_ready),
     .read_slot(read_slot),
-    .slots_waiting(slots_waiting)
+    .slots_waiting(slots_waiting),
+    .rx_flush(rx_flush)
   );
 
   // translation
@@ -257,6 +259,7 @@ module wbm_landing
     .clk(core_clk),
     .rst_n(core_rst_n),
     .gray(no_credit_gray),
+    .hold(rx_flush),
     .count(no_credit_count)
   );
 
@@ -264,6 +267,7 @@ module wbm_landing
     .clk(core_clk),
     .rst_n(core_rst_n),
     .gray(closed_drop_gray),
+    .hold(rx_flush),
     .count(closed_drop_count)
   );
 

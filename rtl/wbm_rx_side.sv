@@ -101,6 +101,7 @@ module wbm_rx_side
   logic open;
   logic handshake_busy;
   logic [2:0] write_bin;
+  logic counts_loaded;
 
   assign handshake_busy = rx_request | rx_acknowledge | core_request_sync | core_acknowledge_sync;
 
@@ -110,7 +111,7 @@ module wbm_rx_side
       rx_acknowledge <= 1'b0;
       open <= 1'b0;
     end else begin
-      if (core_acknowledge_sync) begin
+      if (core_acknowledge_sync && counts_loaded) begin
         rx_request <= 1'b0;
       end
       rx_acknowledge <= core_request_sync;
@@ -229,16 +230,29 @@ module wbm_rx_side
     end
   end
 
-  // write pointer, kept through a receive reset so that its Gray code never jumps, and cleared only while both sides restart
+  // The write pointer keeps its value through a receive reset, so that its
+  // Gray code never jumps, and is cleared only while both sides restart. It
+  // is one register, moved only by step and clear requests held in flops
+  // without a reset, so that a reset's assertion never changes its input
+  // inside its window.
+  logic       write_advance;
+  logic       write_clear;
+  logic [2:0] write_held;
   logic [2:0] write_next;
-  assign write_next = write_bin + 3'd1;
 
   always_ff @(posedge rx_clk) begin
-    if (rx_request && core_request_sync) begin
-      write_bin <= 3'd0;
+    write_advance <= complete;
+    write_clear <= rx_request && core_request_sync;
+  end
+
+  assign write_held = {write_gray[2], write_gray[2] ^ write_gray[1], write_gray[2] ^ write_gray[1] ^ write_gray[0]};
+  assign write_bin = write_clear ? 3'd0 : write_held + {2'd0, write_advance};
+  assign write_next = write_held + 3'd1;
+
+  always_ff @(posedge rx_clk) begin
+    if (write_clear) begin
       write_gray <= 3'd0;
-    end else if (complete) begin
-      write_bin <= write_next;
+    end else if (write_advance) begin
       write_gray <= write_next ^ (write_next >> 1);
     end
   end
@@ -355,27 +369,77 @@ module wbm_rx_side
   logic count_closed;
   logic [15:0] no_credit_count;
   logic [15:0] closed_drop_count;
-  logic [15:0] no_credit_next;
-  logic [15:0] closed_drop_next;
 
   assign count_no_credit = word_start && open && !start_holding;
   assign count_closed = (word_start && !open) || abandon_counted;
-  assign no_credit_next = no_credit_count + 16'd1;
-  assign closed_drop_next = closed_drop_count + 16'd1;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       no_credit_count <= 16'd0;
-      no_credit_gray <= 16'd0;
       closed_drop_count <= 16'd0;
-      closed_drop_gray <= 16'd0;
     end else begin
       if (count_no_credit) begin
-        no_credit_count <= no_credit_next;
-        no_credit_gray <= no_credit_next ^ (no_credit_next >> 1);
+        no_credit_count <= no_credit_count + 16'd1;
       end
       if (count_closed) begin
-        closed_drop_count <= closed_drop_next;
+        closed_drop_count <= closed_drop_count + 16'd1;
+      end
+    end
+  end
+
+  // The Gray counts that the core side reads keep their value through a
+  // receive reset, because clearing every set bit at once could be read as a
+  // count the port never held. They step with the counts, and take the counts
+  // since the reset while the core side holds its reading during the flush.
+  // They stand still from a receive reset to the load. Steps and loads come
+  // from flops without a reset, so that a reset's assertion never changes
+  // their inputs inside their window.
+  logic        no_credit_step;
+  logic        closed_drop_step;
+  logic        counts_load;
+  logic        counts_live;
+  logic [15:0] no_credit_load;
+  logic [15:0] closed_drop_load;
+  logic [15:0] no_credit_held;
+  logic [15:0] closed_drop_held;
+  logic [15:0] no_credit_next;
+  logic [15:0] closed_drop_next;
+  logic [15:0] no_credit_reload;
+  logic [15:0] closed_drop_reload;
+
+  always_ff @(posedge rx_clk) begin
+    no_credit_step <= count_no_credit;
+    closed_drop_step <= count_closed;
+    no_credit_load <= no_credit_count;
+    closed_drop_load <= closed_drop_count;
+    counts_live <= !rx_request;
+    counts_load <= rx_request && core_acknowledge_sync;
+    counts_loaded <= counts_load;
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      no_credit_held[bit_index] = ^(no_credit_gray >> bit_index);
+      closed_drop_held[bit_index] = ^(closed_drop_gray >> bit_index);
+    end
+  end
+
+  assign no_credit_next = no_credit_held + 16'd1;
+  assign closed_drop_next = closed_drop_held + 16'd1;
+
+  // a load takes the count one cycle late, with the step of that cycle
+  assign no_credit_reload = no_credit_load + {15'd0, no_credit_step};
+  assign closed_drop_reload = closed_drop_load + {15'd0, closed_drop_step};
+
+  always_ff @(posedge rx_clk) begin
+    if (counts_load) begin
+      no_credit_gray <= no_credit_reload ^ (no_credit_reload >> 1);
+      closed_drop_gray <= closed_drop_reload ^ (closed_drop_reload >> 1);
+    end else if (counts_live) begin
+      if (no_credit_step) begin
+        no_credit_gray <= no_credit_next ^ (no_credit_next >> 1);
+      end
+      if (closed_drop_step) begin
         closed_drop_gray <= closed_drop_next ^ (closed_drop_next >> 1);
       end
     end

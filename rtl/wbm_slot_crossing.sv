@@ -22,7 +22,8 @@ module wbm_slot_crossing (
   output logic        discard,
   output logic        slot_ready,
   output logic [1:0]  read_slot,
-  output logic [2:0]  slots_waiting
+  output logic [2:0]  slots_waiting,
+  output logic        rx_flush
 );
 
   // synchronize the receive side's pointer and flags
@@ -60,8 +61,13 @@ module wbm_slot_crossing (
                       write_gray_sync[2] ^ write_gray_sync[1],
                       write_gray_sync[2] ^ write_gray_sync[1] ^ write_gray_sync[0]};
 
-  // read and free pointers keep their value through a core reset, so that the free pointer only steps
+  // Read and free pointers keep their value through a core reset, so that
+  // the free pointer only steps. Each is one register, moved only by step and
+  // clear requests held in flops without a reset, so that a reset's assertion
+  // never changes a kept pointer's input inside its window.
   logic [2:0] read_pointer;
+  logic [2:0] read_position;
+  logic [2:0] free_held;
   logic [2:0] free_pointer;
   logic [2:0] free_next;
   logic [3:0] slot_done;
@@ -69,33 +75,48 @@ module wbm_slot_crossing (
   logic       aligned;
   logic       read_step;
   logic       free_step;
+  logic       read_advance;
+  logic       free_advance;
+  logic       pointer_clear;
+
+  // pointers as they stand, with a step or clear still on its way
+  assign free_held = {free_gray[2], free_gray[2] ^ free_gray[1], free_gray[2] ^ free_gray[1] ^ free_gray[0]};
+  assign read_position = pointer_clear ? 3'd0 : read_pointer + {2'd0, read_advance};
+  assign free_pointer = pointer_clear ? 3'd0 : free_held + {2'd0, free_advance};
 
   assign flush = core_request | core_acknowledge | rx_request_sync;
+  assign rx_flush = rx_request_sync;
   assign clear_pointers = core_request && rx_request_sync;
-  assign aligned = sync_filled[1] && (read_pointer == write_bin) && (free_pointer == read_pointer);
-  assign read_step = flush ? (sync_filled[1] && !clear_pointers && (read_pointer != write_bin)) : translate_done;
+  assign aligned = sync_filled[1] && (read_position == write_bin) && (free_pointer == read_position);
+  assign read_step = flush ? (sync_filled[1] && !clear_pointers && (read_position != write_bin)) : translate_done;
 
   // slots given up after a core reset need no report, because the exchanges went with it
   assign discard = flush && !core_request && read_step;
-  assign slot_ready = !flush && (read_pointer != write_bin);
-  assign read_slot = read_pointer[1:0];
-  assign free_next = free_pointer + 3'd1;
-  assign free_step = flush ? (free_pointer != read_pointer) : slot_done[free_pointer[1:0]];
+  assign slot_ready = !flush && (read_position != write_bin);
+  assign read_slot = read_position[1:0];
+  assign free_step = flush ? (free_pointer != read_position) : slot_done[free_pointer[1:0]];
+
+  // hold the requests for one cycle
+  always_ff @(posedge core_clk) begin
+    read_advance <= read_step;
+    free_advance <= free_step;
+    pointer_clear <= clear_pointers;
+  end
 
   always_ff @(posedge core_clk) begin
-    if (clear_pointers) begin
+    if (pointer_clear) begin
       read_pointer <= 3'd0;
-    end else if (read_step) begin
+    end else if (read_advance) begin
       read_pointer <= read_pointer + 3'd1;
     end
   end
 
+  assign free_next = free_held + 3'd1;
+
   always_ff @(posedge core_clk) begin
-    if (clear_pointers) begin
-      free_pointer <= 3'd0;
+    if (pointer_clear) begin
       free_gray <= 3'd0;
-    end else if (free_step) begin
-      free_pointer <= free_next;
+    end else if (free_advance) begin
       free_gray <= free_next ^ (free_next >> 1);
     end
   end
@@ -129,6 +150,6 @@ module wbm_slot_crossing (
   end
 
   // complete slots not yet taken by translation
-  assign slots_waiting = core_request ? 3'd0 : (write_bin - read_pointer);
+  assign slots_waiting = core_request ? 3'd0 : (write_bin - read_position);
 
 endmodule
