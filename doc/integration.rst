@@ -204,7 +204,8 @@ acts as the interface specification gives in its section Resets:
      - Every exchange, report, grant and release in flight is dropped, the
        free list is reloaded (``rel_ready`` low for 512 cycles), and each
        port's MAC gets back the credits of its freed slots once the core
-       side is out of reset.
+       side is out of reset. Credits for slots freed as the reset begins
+       can still come in its first few ``rxP_clk`` cycles.
    * - ``rxP_rst_n``
      - Port P's receive side restarts with four credits and flushes its
        slots. Exchanges keep their state. In the flush cycle, two

@@ -70,7 +70,7 @@ MAC receive, west, on ``rxP_clk``
    * - ``macP_rx_err``
      - in
      - 1
-     - with ``eof``: the frame's CRC was bad
+     - with ``eof``: the frame's CRC was bad; ignored on other words
    * - ``macP_rx_data``
      - in
      - 32
@@ -382,11 +382,11 @@ A packet is two consecutive words. The header word is ``{op[3:0],
 status[3:0], node[7:0], addr[15:0]}`` and the second word is the data.
 ``op`` is 1 for a read request, 2 for a write request, and 9 or 10 for
 their responses. ``status`` is 0 for success, 1 for an error (an unmapped
-address, or a reset during the access) and 2 for busy. This node's address
-is ``8'h21``. ``addr[10:8]`` selects port 0 to 3 (0 to 3) or the top (4),
-and ``addr[7:0]`` the register. An address with ``addr[15:11]`` not zero, or
-a block above 4, is answered with status 1. A register that is not listed
-reads 0 with status 0.
+address, or a reset during the access) and 2 for busy. A request's status
+field is ignored. This node's address is ``8'h21``. ``addr[10:8]`` selects
+port 0 to 3 (0 to 3) or the top (4), and ``addr[7:0]`` the register. An
+address with ``addr[15:11]`` not zero, or a block above 4, is answered with
+status 1. A register that is not listed reads 0 with status 0.
 
 Packets for other nodes, and responses, pass through unchanged. A request
 for this node is taken off the ring and answered later with a response
@@ -395,9 +395,11 @@ status. Its data word is the read data for a successful read, and 0 for a
 write and for every error or busy answer. The response is sent in a cycle
 in which no word is being forwarded, and forwarded traffic may be delayed
 by one cycle behind it. A request that arrives while another is in
-progress is answered at once with status 2. A packet for this node with
-another op passes through unchanged, and a request whose data word does not
-follow in the next cycle is dropped without an answer.
+progress is answered at once with status 2. So is a request whose header
+comes in the cycle in which the previous request's data word was due. A
+packet for this node with another op passes through unchanged, and a
+request whose data word does not follow in the next cycle is dropped
+without an answer.
 
 Read-return bus, on ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,7 +517,8 @@ Registers
 Unlisted addresses inside blocks 0 to 4 read 0 and ignore writes. Bits
 above a register's width read 0. Counters are 16 bits, wrap, and read
 zero-extended. Every register is reset by ``core_rst_n``, except
-where noted.
+where noted. Change BUF_BASE and PORT_ID only while the port's ACTIVE is 0
+and no frame of it is landing.
 
 .. list-table:: Port registers (block 0 to 3)
    :header-rows: 1
@@ -534,7 +537,7 @@ where noted.
      - BUF_BASE
      - RW
      - 0
-     - bits 3:0 are ``bwP_addr[24:21]``
+     - 4 bits: ``bwP_addr[24:21]``
    * - 0x02
      - ACTIVE
      - RO
@@ -584,7 +587,7 @@ where noted.
      - CLOSED_DROP
      - RO
      - 0 on ``rx_rst_n``
-     - frames dropped while the core side was in reset or flushing
+     - arriving frames dropped while the core side was in reset or flushing
    * - 0x18
      - REJECTS
      - RO
@@ -652,13 +655,15 @@ Bursts
 A burst starts at the relative offset where the previous one ended (0 for
 the first), which is always a multiple of 4096. The exchange asks for
 ``n = min(quota, 8, ceil(remaining / 4096))`` pages. The top grants ``g``
-pages, one to ``n``. The burst length is ``min(4096 g, remaining)``. Its
-pages are written into the exchange's page map at page slots
-``(RO / 4096) % 8`` and the next ones, and one XFER_RDY frame is then sent
-for the burst. A grant is never of zero pages: while the free list is
-empty or the port is at its PAGE_LIMIT, the request waits. Requests of the
-exchanges of one port are served one at a time, in the order in which
-they became pending, the lower index first on a tie.
+pages: the least of ``n``, the pages on the free list, and the port's
+PAGE_LIMIT less its HELD count, taken when it sizes the grant. The burst
+length is ``min(4096 g, remaining)``. Its pages are written into the
+exchange's page map at page slots ``(RO / 4096) % 8`` and the next ones,
+and one XFER_RDY frame is then sent for the burst. A grant is never of
+zero pages: while the free list is empty or the port is at its PAGE_LIMIT,
+the request waits. Requests of the exchanges of one port are served one at
+a time, in the order in which they became pending, the lower index first
+on a tie.
 
 Landing
 ~~~~~~~
@@ -686,7 +691,9 @@ range is closed as it completes, so a repeated frame of a finished burst
 is dropped (BAD_RANGE). When several exchanges of a port complete bursts
 at once, the lower index reports first. A duplicate frame that lands
 after DONE is not guarded against, and can count towards the next
-exchange on that index.
+exchange on that index. Each frame of a burst must arrive once: a repeat
+while the burst is open counts its bytes again, so the burst can complete
+before every byte has landed.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -704,11 +711,12 @@ Release
 
 A release puts the page back on the free list and takes one from the
 port's held count. A parked release takes one from the held count when it
-is parked, and a dropped release changes nothing. The top takes one release in every cycle. A release
-whose page is in the port's ``infl_*`` entries is parked in a one-entry
-register for that port, counted in REL_PARKED, and pushed when the page
-leaves ``infl_*``. A release is dropped and counted in REL_DROPPED when
-the port's held count is 0 or its park register is already occupied.
+is parked, and a dropped release changes nothing. The top takes one
+release in every cycle. A release whose page is in the port's ``infl_*``
+entries is parked in a one-entry register for that port, counted in
+REL_PARKED, and pushed when the page leaves ``infl_*``. A release is
+dropped and counted in REL_DROPPED when the port's held count is 0, or
+when it would be parked and the port's park register is already occupied.
 
 Abort
 ~~~~~
@@ -728,11 +736,12 @@ An abort that meets a page request already raised on ``alloc_req`` waits
 for the grant, because a raised request cannot be withdrawn, and the
 granted pages come back as ABORT_PAGE with no XFER_RDY sent. A request
 still queued in the partition behind another exchange's is withdrawn, and
-the abort then ends with ABORT_DONE and no ABORT_PAGE for that burst. An XFER_RDY already being sent is
-finished before ABORT_DONE. If a completed burst is waiting to be
-reported when the abort arrives, its pages are reported with PAGE first.
-If that was the last burst, the abort is then rejected, and otherwise it
-ends with ABORT_DONE alone.
+the abort then ends with ABORT_DONE and no ABORT_PAGE for that burst. An
+XFER_RDY already being sent is finished before ABORT_DONE. If a completed
+burst is waiting to be reported when the abort arrives, its pages are
+reported with PAGE first. If that was the last burst, the abort is then
+rejected, and otherwise it ends with ABORT_DONE, after ABORT_PAGE for the
+next burst's pages if that burst was granted before the abort was taken.
 
 In-flight pages
 ~~~~~~~~~~~~~~~
@@ -765,14 +774,15 @@ low.
        are pages 0, 1, 2 and so on, and the list is first in, first out. The
        flash back end shares this reset and drops, without releasing, every
        page that it was given before it. Each receive side frees its
-       occupied slots and drops arriving frames (CLOSED_DROP). It owes one
-       credit for each freed slot and for each frame that arrived with a
-       credit and was dropped, and returns them once the core side is out
-       of reset, so that the MAC again holds four.
-       Credits for slots freed just before a core reset can still be
-       returned in the first two or three ``rxP_clk`` cycles of that
-       reset, because the receive side sees the reset through a
-       synchronizer.
+       occupied slots, whose frames are not counted, and drops arriving
+       frames (CLOSED_DROP). It owes one credit for each freed slot and for
+       each frame that arrived with a credit and was dropped, and returns
+       them once the core side is out of reset, so that the MAC again
+       holds four. Credits for slots freed just before a core reset or as
+       it begins can still be returned up to the fourth ``rxP_clk`` edge
+       after ``core_rst_n`` falls (the fifth when the synchronizer's first
+       stage goes metastable), because the receive side sees the reset
+       through a synchronizer.
    * - ``rxP_rst_n``
      - Resets the receive side of port P. The MAC starts again with four
        credits, and no credit is returned for the slots that are flushed.
@@ -896,6 +906,8 @@ Where requests meet
    * - Reports of several ports
      - Merged round-robin. The order between ports is free, and the order
        within a port is kept.
+   * - Reports held back on ``cmd_rsp_*``
+     - Frames of open bursts still land; the reports wait in order.
    * - An abort and a frame of that exchange
      - A frame accepted before the abort lands; one accepted after it is
        dropped (BAD_RXID).

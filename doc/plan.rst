@@ -115,10 +115,15 @@ specification, section Resets. The mechanisms behind it are these.
        and no credit is returned for the flushed slots.
    * - ``core_rst_n`` alone
      - The core side holds its in-reset flag until the receive side has
-       flushed. The receive side frees each occupied slot and owes one
-       credit for it and for each credited frame that arrives and is
-       dropped during the reset. It returns them after the reset, so the
-       MAC again holds four. Every page outside the free list is
+       flushed. At its first ``core_clk`` edge the flush frees the slots
+       that translation had taken. The receive side sees the reset through
+       a synchronizer, so credits for slots freed just before the reset or
+       as it begins can still come up to the fourth ``rxP_clk`` edge after
+       ``core_rst_n`` falls (the fifth when the synchronizer's first stage
+       goes metastable). The receive side then frees each occupied slot
+       and owes one credit for it and for each credited frame that arrives
+       and is dropped during the reset. It returns them after the reset,
+       so the MAC again holds four. Every page outside the free list is
        invalidated and the free list reloads all 4,096 pages. The flash
        back end shares the reset and drops its pages without releasing
        them.
