@@ -92,8 +92,10 @@ module wbm_slot_crossing (
 
   // slots given up after a core reset need no report, because the exchanges went with it
   assign discard = flush && !core_request && read_step;
-  assign slot_ready = !flush && (read_position != write_bin);
-  assign read_slot = read_position[1:0];
+  // Translation takes a slot only once a step has reached the pointer, so
+  // that the slot select comes straight from the register
+  assign slot_ready = !flush && !read_advance && (read_pointer != write_bin);
+  assign read_slot = read_pointer[1:0];
   assign free_step = flush ? (free_pointer != read_position) : slot_done[free_pointer[1:0]];
 
   // hold the requests for one cycle
