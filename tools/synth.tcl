@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Read the words from make
-set options [dict create boxes {} lefs {} dont_use {}]
+set options [dict create boxes {} lefs {} dont_use {} effort medium]
 foreach {key value} $argv {
     dict set options $key $value
 }
@@ -46,7 +46,7 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # Build
 puts "synth: building $top"
-synthesize -stages $out/stages
+synthesize -effort [dict get $options effort] -stages $out/stages
 write_netlist $out/synth.v
 
 # Write the reports

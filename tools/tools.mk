@@ -36,14 +36,20 @@ SYNTH_THREADS := 8
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 
+# The partition is built at high effort, which holds its placed utilization
+# near 52% (53.3% after placement, against 54.8% at medium effort)
+SYNTH_EFFORT_wbm_port := high
+SYNTH_EFFORT_cedar_wbm := medium
+
 define synth_rule
-$(BUILD)/synth/$(1)/synth.v: tools/synth.tcl constraints/$(1)_flow.sdc $(call rtl_files,$(1))
+$(BUILD)/synth/$(1)/synth.v: tools/synth.tcl tools/tools.mk constraints/$(1)_flow.sdc $(call rtl_files,$(1))
 	@mkdir -p $$(@D)
 	@echo "synth-$(1): gatesyn, log in $$(@D)/synth.log"
 	@set -o pipefail; $(SYNTH_EXE) --run-record $$(@D)/run.json tools/synth.tcl \
 	  top $(1) out $$(@D) sdc constraints/$(1)_flow.sdc threads $(SYNTH_THREADS) \
 	  libs '$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' lefs '$(KIT_LEFS)' \
 	  dont_use '$(SYNTH_DONT_USE)' boxes '$(BOXES_$(1))' rtl '$(call rtl_files,$(1))' \
+	  effort $(SYNTH_EFFORT_$(1)) \
 	  2>&1 | tee $$(@D)/synth.log
 	@grep -h -E 'FLOW-04[06]' $$(@D)/synth.log | sed 's/^/estimate /' >> $$(@D)/summary.txt
 	@cat $$(@D)/summary.txt
