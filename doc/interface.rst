@@ -737,7 +737,8 @@ for the grant, because a raised request cannot be withdrawn, and the
 granted pages come back as ABORT_PAGE with no XFER_RDY sent. A request
 still queued in the partition behind another exchange's is withdrawn, and
 the abort then ends with ABORT_DONE and no ABORT_PAGE for that burst. An
-XFER_RDY already being sent is finished before ABORT_DONE. If a completed
+XFER_RDY already being sent is finished, with its last word taken by the
+MAC, before ABORT_DONE. If a completed
 burst is waiting to be reported when the abort arrives, its pages are
 reported with PAGE first. If that was the last burst, the abort is then
 rejected, and otherwise it ends with ABORT_DONE, after ABORT_PAGE for the
@@ -790,7 +791,11 @@ low.
        their state, so their bursts stay incomplete until an abort ends
        them. The receive side drops arriving frames (CLOSED_DROP) until the
        core side has flushed, and returns a credit for each that arrived
-       with one, so that the MAC again holds four.
+       with one, so that the MAC again holds four. NO_CREDIT and
+       CLOSED_DROP read their old count until the core side sees the
+       reset, up to the fourth ``core_clk`` edge after ``rxP_rst_n`` falls,
+       then 0 until the flush ends, and then the frames dropped since the
+       reset.
    * - ``ring_rst_n``
      - Leaves ``ring_out_*`` idle. A register access in flight is ended
        without an answer. Its request crosses to ``core_clk`` through a
@@ -908,6 +913,10 @@ Where requests meet
        within a port is kept.
    * - Reports held back on ``cmd_rsp_*``
      - Frames of open bursts still land; the reports wait in order.
+   * - An exchange waiting for ``macP_xrdy_ready`` or ``bwP_ready``
+     - Commands for every port are still taken and answered. Only that
+       port's next XFER_RDY, and the end of an abort that waits for the
+       MAC or for its frames to land, wait.
    * - An abort and a frame of that exchange
      - A frame accepted before the abort lands; one accepted after it is
        dropped (BAD_RXID).

@@ -137,7 +137,14 @@ specification, section Resets. The mechanisms behind it are these.
 
 In all of these cases the Gray pointers of the frame store move one step
 at a time and do not jump to a reset value, which keeps the partner's
-count right. Held-page counts stop at zero.
+count right. Each pointer is one register, decoded where its binary value
+is compared, and moves only on step and clear requests held for one cycle
+in flops without a reset, so that a reset's assertion never changes its
+input near a clock edge. The receive side's drop counts cross the same
+way. Their Gray registers keep their value through a receive reset and
+take the counts since the reset during the flush handshake, one cycle
+before the receive side drops its in-reset flag, and the core side reads
+0 while it sees that flag. Held-page counts stop at zero.
 
 Units
 -----
@@ -997,6 +1004,16 @@ Hazards
    * - The free list is empty or a port is at its page limit.
      - The burst is smaller or waits. A zero-page transfer-ready is not
        sent.
+   * - A port's MAC holds ``macP_xrdy_ready`` low, or its buffer port
+       holds ``bwP_ready`` low.
+     - The exchange sequencer takes a finished grant only while the
+       transfer-ready builder is idle, and an abort only once no frame of
+       the exchange is landing and the builder is idle, so it never waits
+       on the MAC or the buffer port and commands for every port are
+       still taken.
+   * - An abort meets an XFER_RDY that is being sent.
+     - The builder counts as idle only once the MAC has taken the last
+       word, so ABORT_DONE comes after it.
    * - A port has no free exchange index.
      - The command is answered with a reject report rather than by
        holding ``cmd_ready`` low, so one port cannot block commands for
