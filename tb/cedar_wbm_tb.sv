@@ -220,6 +220,7 @@ module cedar_wbm_tb;
   `include "wbm_tb_resets.svh"
   `include "wbm_tb_directed.svh"
   `include "wbm_tb_tests.svh"
+  `include "wbm_tb_stalls.svh"
 
   // ------------------------------------------------------------------
   // run control

@@ -7,6 +7,8 @@
       "backpressure": return 400.0;
       "pages": return 900.0;
       "errors": return 600.0;
+      "abort_xrdy": return 300.0;
+      "intake_stall": return 500.0;
       "reset_core": return 400.0;
       "reset_rx": return 600.0;
       "reset_mid": return 600.0;
