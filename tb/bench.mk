@@ -27,6 +27,8 @@ BENCH_RUNS := \
 	+test=backpressure+seed=3 \
 	+test=pages+seed=4 \
 	+test=errors+seed=5 \
+	+test=abort_xrdy+seed=12 \
+	+test=intake_stall+seed=13 \
 	+test=reset_core+seed=6 \
 	+test=reset_rx+seed=7 \
 	+test=reset_mid+seed=9 \
