@@ -148,6 +148,18 @@ reason = "slot descriptors are written before the slot's write pointer moves, an
 patch = "tests/cases/withdraw_last_beat.patch"
 fails = "bench"
 
+# ABORT_DONE must wait for the MAC to take an aborted exchange's last
+# XFER_RDY word: the abort_xrdy run fails when the builder reports idle early.
+[[fault]]
+patch = "tests/cases/xrdy_idle_early.patch"
+fails = "bench"
+
+# A stalled MAC or buffer port must not stop command intake: the
+# intake_stall run fails when the sequencer takes a job and then waits on it.
+[[fault]]
+patch = "tests/cases/sequencer_waits_outside.patch"
+fails = "bench"
+
 # The burst-start run lands 1 MiB on one exchange, which takes about 40 s of
 # simulation and does not fit the main run list. It catches a stuck bit of a
 # burst start beyond 1 MiB; at the release bars it is not counted.
