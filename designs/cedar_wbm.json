@@ -129,7 +129,8 @@
       "+test=reset_rx +seed=7",
       "+test=reset_mid +seed=9",
       "+test=registers +seed=8",
-      "+test=quota +seed=11"
+      "+test=quota +seed=11",
+      "+test=reset_window +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

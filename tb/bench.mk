@@ -33,7 +33,8 @@ BENCH_RUNS := \
 	+test=reset_rx+seed=7 \
 	+test=reset_mid+seed=9 \
 	+test=registers+seed=8 \
-	+test=quota+seed=11
+	+test=quota+seed=11 \
+	+test=reset_window+seed=14
 # runs too long for the main list, which the sign-off configurations name as an extra bench
 BENCH_EXTRA_RUNS := +test=far_burst+seed=10
 BENCH_PERIOD := +period_ns=9.524

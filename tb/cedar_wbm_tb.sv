@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "wbm_tb_probes.svh"
+
 module cedar_wbm_tb;
 
   import wbm_tb_pkg::*;
@@ -221,6 +223,7 @@ module cedar_wbm_tb;
   `include "wbm_tb_directed.svh"
   `include "wbm_tb_tests.svh"
   `include "wbm_tb_stalls.svh"
+  `include "wbm_tb_windows.svh"
 
   // ------------------------------------------------------------------
   // run control

@@ -15,6 +15,7 @@
       "registers": return 300.0;
       "far_burst": return 3000.0;
       "quota": return 400.0;
+      "reset_window": return 600.0;
       default: return 10.0;
     endcase
   endfunction
