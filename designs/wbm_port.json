@@ -90,8 +90,7 @@
       "+test=reset_rx +seed=7",
       "+test=reset_mid +seed=9",
       "+test=registers +seed=8",
-      "+test=quota +seed=11",
-      "+test=reset_window +seed=14"
+      "+test=quota +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,6 +48,12 @@ check signoff-cedar_wbm signoff run signoff/cedar_wbm.toml --only lock,design,be
 # the floorplan rule check must fail on a bad floorplan
 check floorplan-rules-bad-case make --no-print-directory BUILD="$out_abs" check-floorplan-bad &
 
+# resets asserted next to a clock edge, and the check on the two mended faults put back
+(
+  check reset-window make --no-print-directory BUILD="$out_abs" reset-window
+  check reset-window-bad-case make --no-print-directory BUILD="$out_abs" reset-window-bad
+) &
+
 # the density table must fail on a bad log
 check density-table-bad-case make --no-print-directory BUILD="$out_abs" density-table-bad &
 

@@ -160,18 +160,6 @@ fails = "bench"
 patch = "tests/cases/sequencer_waits_outside.patch"
 fails = "bench"
 
-# A reset next to a clock edge must not split a frame-store pointer: the
-# reset_window run fails on binary and Gray pointer pairs.
-[[fault]]
-patch = "tests/cases/pointer_pairs.patch"
-fails = "bench"
-
-# A drop count must never read as a mix of its old value and 0: the
-# reset_window run fails when the receive reset clears the Gray count.
-[[fault]]
-patch = "tests/cases/count_reset_jump.patch"
-fails = "bench"
-
 # The burst-start run lands 1 MiB on one exchange, which takes about 40 s of
 # simulation and does not fit the main run list. It catches a stuck bit of a
 # burst start beyond 1 MiB; at the release bars it is not counted.

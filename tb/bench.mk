@@ -33,8 +33,7 @@ BENCH_RUNS := \
 	+test=reset_rx+seed=7 \
 	+test=reset_mid+seed=9 \
 	+test=registers+seed=8 \
-	+test=quota+seed=11 \
-	+test=reset_window+seed=14
+	+test=quota+seed=11
 # runs too long for the main list, which the sign-off configurations name as an extra bench
 BENCH_EXTRA_RUNS := +test=far_burst+seed=10
 BENCH_PERIOD := +period_ns=9.524
@@ -93,3 +92,58 @@ $(SIM_DIR)/bench.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCS)
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' -DFUNCTIONAL -Itb '--timescale 1ns/1ps' $(BENCH_MODELS) $(BENCH_RTL) \
 		$(BENCH_FILES) > $@
+
+# Reset-window check: the bench with register probes bound into the RTL, so that a reset
+# asserted next to a clock edge can leave a flop at its old value. The sign-off bench reaches
+# no further than the ports, so this run stands outside its run list.
+WINDOW_DIR := $(BUILD)/window
+WINDOW_RUN := +test=reset_window +seed=14
+WINDOW_FAULTS := pointer_pairs count_reset_jump
+VERILATOR_WINDOW_FLAGS = $(filter-out --Mdir $(SIM_DIR)/obj,$(VERILATOR_BENCH_FLAGS)) -DWINDOW_CHECK -Ichecks
+
+# Build and run the check on an RTL folder: folder, RTL files
+define window_check
+	@mkdir -p $(1)
+	@echo "reset-window: building in $(1)"
+	@$(SIM_VERILATOR) $(VERILATOR_WINDOW_FLAGS) --Mdir $(1)/obj $(BENCH_MODELS) $(2) $(BENCH_FILES) \
+		> $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	@$(1)/obj/$(BENCH_TOP) $(WINDOW_RUN) $(BENCH_PERIOD) > $(1)/run.log 2>&1; \
+	code=$$?; \
+	verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ {exit} \
+	    NF && !/^FIGURE / {last = $$0} END {print last}' $(1)/run.log); \
+	if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] \
+	    && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $(1)/run.log; then \
+	  echo "PASS reset_window in $(1)"; grep -E 'reset window:' $(1)/run.log; \
+	else \
+	  echo "FAIL reset_window in $(1) ($(1)/run.log)"; \
+	  grep -m 5 -E 'MISMATCH|BENCH FAIL|%Error|watchdog' $(1)/run.log; \
+	  false; \
+	fi
+endef
+
+.PHONY: reset-window reset-window-bad
+reset-window: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCS) checks/window_probes.svh
+	$(call window_check,$(WINDOW_DIR)/rtl,$(BENCH_RTL))
+
+# The check must fail on each mended fault put back: pointer pairs split by a reset, and a
+# drop count cleared at the reset
+reset-window-bad:
+	@failed=0; \
+	for fault in $(WINDOW_FAULTS); do \
+	  dir=$(WINDOW_DIR)/bad_$$fault; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  ( cd $$dir && patch -p1 -s < $(ROOT)/tests/cases/$$fault.patch ) || \
+	    { echo "reset-window-bad: FAIL tests/cases/$$fault.patch does not apply"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-window-one \
+	      WINDOW_ONE=$$dir > $$dir/check.log 2>&1; then \
+	    echo "FAIL $$fault: the reset-window check passed on it"; failed=$$((failed + 1)); \
+	  elif grep -q '^FAIL reset_window' $$dir/check.log; then \
+	    echo "PASS $$fault: the check fails on it"; grep -m 2 MISMATCH $$dir/check.log; \
+	  else \
+	    echo "FAIL $$fault: the check did not run ($$dir/check.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: reset-window-one
+reset-window-one:
+	$(call window_check,$(WINDOW_ONE),$(addprefix $(WINDOW_ONE)/,$(BENCH_RTL)))

@@ -2,7 +2,11 @@
 
 `timescale 1ns / 1ps
 
-`include "wbm_tb_probes.svh"
+// The reset-window check binds register probes into the RTL; the bench alone reaches no further
+// than the design's ports.
+`ifdef WINDOW_CHECK
+`include "window_probes.svh"
+`endif
 
 module cedar_wbm_tb;
 

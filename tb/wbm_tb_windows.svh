@@ -52,29 +52,13 @@
     endcase
   endfunction
 
-  // Every probe of a level in RTL must be bound. A netlist has none of the probed modules, so
-  // with the partition as a netlist the run asserts its resets without the window model and checks
-  // the recovery alone, and with the top as a netlist it leaves out the drop-count rounds, whose
-  // timed read needs the ring node's synchronizer.
-  bit window_netlist;
-  bit window_counters;
-
+  // Every probe must be bound, which only the RTL built for the reset-window check allows
   function automatic bit window_probes_found();
     string missing;
-    int found;
-    found = 0;
-    for (int p = 0; p < PORTS; p++)
-      found += window_rx_probed[p] + window_slot_probed[p] + window_count_probed[p][0] +
-               window_count_probed[p][1];
-    if (found == 0) begin
-      window_netlist = 1;
-      window_counters = 0;
-      $display("reset_window: the partition is a netlist; the window model and the drop-count rounds are left out, and the resets check the recovery alone");
-      return 1;
-    end
-    window_counters = window_ring_probed;
-    if (!window_ring_probed)
-      $display("reset_window: the top is a netlist; the drop-count rounds are left out");
+`ifndef WINDOW_CHECK
+    model.fail("reset_window: the bench was built without the register probes (make reset-window)");
+    return 0;
+`endif
     missing = "";
     for (int p = 0; p < PORTS; p++) begin
       if (!window_rx_probed[p])
@@ -85,6 +69,8 @@
         if (!window_count_probed[p][which])
           missing = {missing, $sformatf(" u_port%0d %s crossing", p, window_count_name(which))};
     end
+    if (!window_ring_probed)
+      missing = {missing, " u_ring_node"};
     if (missing != "") begin
       model.fail({"reset_window: no register probe in", missing,
                   ", so the window model can't run (the run needs the RTL)"});
@@ -93,6 +79,10 @@
     return 1;
   endfunction
 
+  // ------------------------------------------------------------------
+  // drop counters across a receive reset
+
+  // The old count, 0, or no more than the frames started since the reset
   function automatic bit window_count_allowed(int p, int which, bit [15:0] value);
     if (value == window_old_count[p][which] || value == 16'h0)
       return 1;
@@ -288,18 +278,16 @@
   // the simulator resolves every flop to its old value.
   task automatic window_rx_round(int p, bit late);
     bit found;
-    int edges;
     string side;
     string what;
     side = late ? "after" : "before";
     what = $sformatf("rx%0d reset 50 ps %s a frame's last edge", p, side);
     $display("%t: %s", $realtime, what);
     found = 0;
-    edges = rand_range(20, 200);
     for (int i = 0; i < 20000 && !found; i++) begin
       rx_edge(p);
       #(rx_period - 0.05);
-      found = window_netlist ? (i >= edges) : window_complete[p];
+      found = window_complete[p];
     end
     if (!found) begin
       model.fail($sformatf("%s: no frame ended on port %0d", what, p));
@@ -389,7 +377,7 @@
     configure_ports();
 
     // drop counters
-    if ((part == "all" || part == "counters") && window_counters) begin
+    if (part == "all" || part == "counters") begin
       window_counter_round(1, 0);
       window_counter_round(2, 1);
     end
