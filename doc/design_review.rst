@@ -93,7 +93,8 @@ a finding stays open until the test or run that covers it passes.
        of traffic on all four ports with every ready input running free,
        and landings cut at their first, a middle and the last beat, with
        the flush cycle's outcome checked cycle by cycle.
-     - passes: reset_core, reset_rx and reset_mid runs
+     - passes: reset_core, reset_rx and reset_mid runs, and the
+       reset-window check
    * - 7
      - After a core reset alone the free list reloads all 4,096 pages
        while the flash back end still holds 200 from before. Their later

@@ -115,8 +115,8 @@ specification, section Resets. The mechanisms behind it are these.
        and no credit is returned for the flushed slots.
    * - ``core_rst_n`` alone
      - The core side holds its in-reset flag until the receive side has
-       flushed. At its first ``core_clk`` edge the flush frees the slots
-       that translation had taken. The receive side sees the reset through
+       flushed. In its first two ``core_clk`` cycles the flush frees the
+       slots that translation had taken. The receive side sees the reset through
        a synchronizer, so credits for slots freed just before the reset or
        as it begins can still come up to the fourth ``rxP_clk`` edge after
        ``core_rst_n`` falls (the fifth when the synchronizer's first stage
@@ -1052,7 +1052,12 @@ design review finding and each protocol model counterexample. One run is a
 sustained workload on all four ports that measures the latency figures
 above and gives the activity for power. A scan shift simulation, a short
 four-state simulation in which no control output is unknown after reset,
-and flat timing across both levels complete the checks beside sign-off.
+the reset-window check and flat timing across both levels complete the
+checks beside sign-off. The reset-window check is the testbench built with
+probes bound into the RTL: it asserts each reset next to a clock edge and
+lets the flops whose input the assertion moved keep their old values, or a
+mix of old and new bits in a synchronizer, which a two-state run cannot
+show otherwise.
 
 Freeze
 ------
@@ -1080,8 +1085,8 @@ test pins. The outlines are fixed with it:
        the 300 um spine and the free-list strip
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test, which its commit and the run record name. Two changes have
-been made since:
+failing test, which its commit and the run record name. These changes
+have been made since:
 
 .. list-table::
    :header-rows: 1
@@ -1103,9 +1108,31 @@ been made since:
        cells of release 1.2's base layers by the metal-only stage. From
        release 1.4 both levels are laid out from the RTL as it stands, so
        the clamp is in the top's logic and every spare is free again.
+   * - aa1303c
+     - The ``abort_xrdy`` and ``intake_stall`` runs fail on the RTL
+       before it, against the interface specification's sections Abort
+       and Where requests meet: ABORT_DONE left before the MAC took an
+       aborted exchange's last XFER_RDY word, and a MAC or buffer port
+       that held its ready input low stopped command intake for every
+       port (runs 31).
+     - The transfer-ready builder is idle only once the MAC has taken
+       the last word. The exchange sequencer takes a finished grant only
+       while the builder is idle, and an abort only once no frame of the
+       exchange is landing.
+   * - 48e51e1, 4d6296c
+     - The reset-window check fails on the RTL before it: a reset
+       asserted next to a clock edge split a frame-store pointer's binary
+       and Gray registers and closed the port for good, and a receive
+       reset made NO_CREDIT read 7fff from 8000 (runs 31).
+     - Each pointer is one kept register moved by requests held in flops
+       without a reset. The Gray drop counts keep their value through a
+       receive reset and are loaded during the flush, while the core side
+       reads 0. Translation takes a slot only once the read pointer has
+       stepped.
 
 Release 1.4 is a new revision of the base layers and changes no RTL: none
 of its findings came from a failing test or a review of the function.
+Release 1.5 lays out both levels from the mended RTL.
 
 Synthesis of the changed RTL gave 17,181 cells against 18,877, and the
 placed cells fell to 413,064 um2, which put the partition of 627.48 um at
