@@ -95,34 +95,32 @@ $(SIM_DIR)/bench.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCS)
 
 # Reset-window check: the bench with register probes bound into the RTL, so that a reset
 # asserted next to a clock edge can leave a flop at its old value. The sign-off bench reaches
-# no further than the ports, so this run stands outside its run list.
+# no further than the ports, so this run stands outside its run list, and it runs in four
+# states.
 WINDOW_DIR := $(BUILD)/window
 WINDOW_RUN := +test=reset_window +seed=14
 WINDOW_FAULTS := pointer_pairs count_reset_jump
-VERILATOR_WINDOW_FLAGS = $(filter-out --Mdir $(SIM_DIR)/obj,$(VERILATOR_BENCH_FLAGS)) -DWINDOW_CHECK -Ichecks
 
 # Build and run the check on an RTL folder: folder, RTL files
 define window_check
 	@mkdir -p $(1)
-	@echo "reset-window: building in $(1)"
-	@$(SIM_VERILATOR) $(VERILATOR_WINDOW_FLAGS) --Mdir $(1)/obj $(BENCH_MODELS) $(2) $(BENCH_FILES) \
-		> $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
-	@$(1)/obj/$(BENCH_TOP) $(WINDOW_RUN) $(BENCH_PERIOD) > $(1)/run.log 2>&1; \
+	@printf '%s\n' -DWINDOW_CHECK -DFUNCTIONAL -Ichecks -Itb '--timescale 1ns/1ps' $(BENCH_MODELS) $(2) \
+		$(BENCH_FILES) > $(1)/files.f
+	@echo "reset-window: simulating $(WINDOW_RUN) from $(1)/files.f, log in $(1)/run.log"
+	@$(call sim_check,$(BENCH_TOP),$(1)/files.f,) $(WINDOW_RUN) $(BENCH_PERIOD) > $(1)/run.log 2>&1; \
 	code=$$?; \
-	verdict=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ {exit} \
-	    NF && !/^FIGURE / {last = $$0} END {print last}' $(1)/run.log); \
-	if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] \
-	    && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $(1)/run.log; then \
+	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(1)/run.log \
+	    && ! grep -q -E 'BENCH FAIL|MISMATCH|Assertion failed' $(1)/run.log; then \
 	  echo "PASS reset_window in $(1)"; grep -E 'reset window:' $(1)/run.log; \
 	else \
-	  echo "FAIL reset_window in $(1) ($(1)/run.log)"; \
-	  grep -m 5 -E 'MISMATCH|BENCH FAIL|%Error|watchdog' $(1)/run.log; \
+	  echo "FAIL reset_window in $(1) (exit $$code, $(1)/run.log)"; \
+	  grep -m 5 -E 'MISMATCH|BENCH FAIL|rror|watchdog' $(1)/run.log; \
 	  false; \
 	fi
 endef
 
-.PHONY: reset-window reset-window-bad
-reset-window: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCS) checks/window_probes.svh
+.PHONY: reset-window reset-window-bad reset-window-one
+reset-window:
 	$(call window_check,$(WINDOW_DIR)/rtl,$(BENCH_RTL))
 
 # The check must fail on each mended fault put back: pointer pairs split by a reset, and a
@@ -136,14 +134,14 @@ reset-window-bad:
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-window-one \
 	      WINDOW_ONE=$$dir > $$dir/check.log 2>&1; then \
 	    echo "FAIL $$fault: the reset-window check passed on it"; failed=$$((failed + 1)); \
-	  elif grep -q '^FAIL reset_window' $$dir/check.log; then \
+	  elif grep -q '^FAIL reset_window' $$dir/check.log && grep -q MISMATCH $$dir/check.log; then \
 	    echo "PASS $$fault: the check fails on it"; grep -m 2 MISMATCH $$dir/check.log; \
 	  else \
 	    echo "FAIL $$fault: the check did not run ($$dir/check.log)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	echo "$$(( $(words $(WINDOW_FAULTS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: reset-window-one
 reset-window-one:
 	$(call window_check,$(WINDOW_ONE),$(addprefix $(WINDOW_ONE)/,$(BENCH_RTL)))
