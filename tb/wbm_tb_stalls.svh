@@ -30,13 +30,25 @@
   int xrdy_early_pages;
   int xrdy_early_rounds;
 
+  // frames ended on each buffer port since the core reset
+  int bw_frame_ends[PORTS];
+
   initial begin
     intake_watch = 0;
     intake_current = null;
     xrdy_watch = null;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       answer_told[p] = null;
+      bw_frame_ends[p] = 0;
+    end
   end
+
+  always @(posedge core_clk)
+    for (int p = 0; p < PORTS; p++)
+      if (core_rst_n !== 1'b1 || !model.reset_applied)
+        bw_frame_ends[p] = 0;
+      else if (bw_valid[p] === 1'b1 && bw_ready[p] === 1'b1 && bw_last[p] === 1'b1)
+        bw_frame_ends[p]++;
 
   // Sample at the falling edge, where every handshake that the next rising edge completes is
   // already set up, and model.cycle names the rising edge before it.
@@ -360,11 +372,102 @@
     finish_phase(what);
   endtask
 
+  // Case C: the buffer port holds one frame of each of two writes, and one write is aborted
+  task automatic stall_context_round(int p, int target, bit aborted_first);
+    wbm_exchange x;
+    wbm_exchange other;
+    wbm_exchange own;
+    wbm_exchange others[$];
+    int first_context;
+    int lead;
+    int tail;
+    string placement;
+    string what;
+    if (aborted_first)
+      placement = "ahead of";
+    else
+      placement = "behind";
+    what = $sformatf("buffer stall on port %0d, aborted frame in context %0d %s the other", p,
+                     target, placement);
+    $display("%t: %s", $realtime, what);
+
+    // The write path fills its contexts in turn from context 0 at the core reset, and every
+    // last beat taken moves it on. Land one frame of the other write first where that order
+    // would put the first frame in the wrong context. A receive reset restarts the order, and
+    // this run has none.
+    first_context = aborted_first ? target : 1 - target;
+    lead = (bw_frame_ends[p] % 2 != first_context) ? rand_range(1, 1024) : 0;
+    tail = rand_range(1, 2048);
+    x = new_write(p, 8192, 2);
+    other = new_write(p, lead + tail, 1);
+    wait_burst(x, what);
+    wait_burst(other, what);
+    if (lead > 0) begin
+      send(other, 0, lead);
+      for (int i = 0; i < 3000 && bw_frame_ends[p] % 2 != first_context; i++)
+        @(posedge core_clk);
+    end
+    if (bw_frame_ends[p] % 2 != first_context)
+      model.fail($sformatf("%s: the leading frame of the other write did not land", what));
+
+    // place both frames behind the held buffer port
+    bw_hold_low[p] = 1;
+    if (aborted_first) begin
+      send(x, 0, rand_range(1, 2048));
+      send(other, lead, tail);
+    end else begin
+      send(other, lead, tail);
+      send(x, 0, rand_range(1, 2048));
+    end
+    for (int i = 0; i < 3000 && !mac_idle(p); i++)
+      @(posedge core_clk);
+    wait_presented(p, what);
+    wait_cycles(100);
+    if (bw_frame_ends[p] % 2 != first_context)
+      model.fail($sformatf("%s: a frame ended on bw%0d while its ready was held low", what, p));
+
+    // abort, then commands for every port while both frames wait
+    watch_intake($sformatf("bw%0d_ready is held low with an aborted frame in context %0d", p,
+                           target));
+    abort(x);
+    reject_write(p);
+    own = new_write(p, rand_range(1, 8192), 2);
+    for (int q = 0; q < PORTS; q++)
+      if (q != p) begin
+        reject_write(q);
+        others.push_back(new_write(q, rand_range(1, 2048), 1));
+      end
+    wait_answered(what, 1000);
+    if (!intake_result(what)) begin
+      bw_hold_low[p] = 0;
+      wait_answered(what);
+    end else if (x.state == X_ENDED) begin
+      model.fail($sformatf("%s: the abort ended while its frame had not landed", what));
+    end else if (bw_valid[p] !== 1'b1) begin
+      model.fail($sformatf("%s: nothing is presented on bw%0d while its ready is held low", what,
+                           p));
+    end
+    land_writes(others, what);
+
+    // land both frames, then end the port's own write
+    bw_hold_low[p] = 0;
+    wait_ended(other, what);
+    wait_ended(x, what);
+    wait_burst(own, what);
+    abort(own);
+    wait_ended(own, what);
+    finish_phase(what);
+  endtask
+
   task automatic test_intake_stall();
     for (int p = PORTS - 1; p >= 0; p--)
       stall_xrdy_round(p);
     for (int p = PORTS - 1; p >= 0; p--)
       stall_buffer_round(p, p % 2);
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      stall_context_round(p, 1, p % 2);
+      stall_context_round(p, 0, !(p % 2));
+    end
   endtask
 
   initial begin
