@@ -348,3 +348,13 @@ after the fix.
      - -
      - clean with the density rules; extra rules clean
      - -
+   * - Proof of the XFER_RDY builder's OX_ID mutant through the exchange control (32)
+     - ``wbm_port``
+     - 20fb8c6
+     - RTL proof with the equivalence checker, and its bad case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -84,7 +84,7 @@ Debian's `rumur`, and the mutant proofs Yosys, ABC and SymbiYosys (`sby`).
 | `make flat`, `make flat-modes` | flat timing of both levels against the partition's port budgets, in one mode (`FLAT_MODE=func`, `shift` or `flow`) or in all three with the summary `runs/flat_summary.txt` |
 | `make eq-wbm_port`, `make eq-cedar_wbm` | equivalence of a netlist with the RTL |
 | `make checks` | scan shift through every chain at both levels and the four-state reset check, each with its bad case |
-| `make prove-mutants`, `make prove-flush-mutants` | the formal proofs of the surviving mutants 30, 97, 111 and 98, each with a bad case (`-bad`); `make show-flush-mutant-107` replays where 107 differs |
+| `make prove-mutants`, `make prove-flush-mutants` | the formal proofs of the surviving mutants 30, 97, 111 and 98, and of the XFER_RDY builder's OX_ID mutant (runs 32), each with a bad case (`-bad`); `make show-flush-mutant-107` replays where 107 differs |
 | `make handoff RUN_NAME="runs N"` | the hand-off of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, the budget table, flat timing, IR and one-abstract reports and the pin orders, with a manifest; it refuses layouts that differ from the signed ones |
 | `make budget-table`, `make pin-order-check`, `make ir-report`, `make one-abstract`, `make unit-cells` | the generated budget table, the pin orders against the layouts, the IR drop of both levels with their sum per rail, the one-abstract check of the four slots, and the cells per unit |
 | `make handoff-bad` | every hand-off check on a broken input, where each must fail |
@@ -229,6 +229,9 @@ Closed:
 - Surviving mutants: 27 is caught by the `far_burst` extra bench; 30 and
   97 are proved equal to the original where the partition reads their
   units, and 111 and 98 equivalent at their levels' ports (runs 20).
+  The XFER_RDY builder's OX_ID mutant of the control draw is proved equal
+  to the original at the exchange control's outputs and the MAC pins of
+  the two units together (runs 32).
 - CI within its aim of 20 minutes.
 
 Open:
