@@ -372,6 +372,40 @@
     finish_phase(what);
   endtask
 
+  // Place a frame of x and a frame of other behind the held buffer port, the frame of x in
+  // landing context target. The write path fills its contexts in turn from context 0 at the
+  // core reset, and every last beat taken moves it on. Land a leading frame of other first
+  // where that order would put the first frame in the wrong context. A receive reset restarts
+  // the order, and intake_stall has none.
+  task automatic hold_two_frames(int p, wbm_exchange x, wbm_exchange other, int other_ro, int lead,
+                                 int tail, int target, bit aborted_first, string what);
+    int first_context;
+    first_context = aborted_first ? target : 1 - target;
+    if (lead > 0) begin
+      send(other, other_ro, lead);
+      for (int i = 0; i < 3000 && bw_frame_ends[p] % 2 != first_context; i++)
+        @(posedge core_clk);
+    end
+    if (bw_frame_ends[p] % 2 != first_context)
+      model.fail($sformatf("%s: the leading frame of the other write did not land", what));
+
+    // place both frames behind the held buffer port
+    bw_hold_low[p] = 1;
+    if (aborted_first) begin
+      send(x, 0, rand_range(1, 2048));
+      send(other, other_ro + lead, tail);
+    end else begin
+      send(other, other_ro + lead, tail);
+      send(x, 0, rand_range(1, 2048));
+    end
+    for (int i = 0; i < 3000 && !mac_idle(p); i++)
+      @(posedge core_clk);
+    wait_presented(p, what);
+    wait_cycles(100);
+    if (bw_frame_ends[p] % 2 != first_context)
+      model.fail($sformatf("%s: a frame ended on bw%0d while its ready was held low", what, p));
+  endtask
+
   // Case C: the buffer port holds one frame of each of two writes, and one write is aborted
   task automatic stall_context_round(int p, int target, bit aborted_first);
     wbm_exchange x;
@@ -391,10 +425,7 @@
                      target, placement);
     $display("%t: %s", $realtime, what);
 
-    // The write path fills its contexts in turn from context 0 at the core reset, and every
-    // last beat taken moves it on. Land one frame of the other write first where that order
-    // would put the first frame in the wrong context. A receive reset restarts the order, and
-    // this run has none.
+    // open both writes
     first_context = aborted_first ? target : 1 - target;
     lead = (bw_frame_ends[p] % 2 != first_context) ? rand_range(1, 1024) : 0;
     tail = rand_range(1, 2048);
@@ -402,29 +433,7 @@
     other = new_write(p, lead + tail, 1);
     wait_burst(x, what);
     wait_burst(other, what);
-    if (lead > 0) begin
-      send(other, 0, lead);
-      for (int i = 0; i < 3000 && bw_frame_ends[p] % 2 != first_context; i++)
-        @(posedge core_clk);
-    end
-    if (bw_frame_ends[p] % 2 != first_context)
-      model.fail($sformatf("%s: the leading frame of the other write did not land", what));
-
-    // place both frames behind the held buffer port
-    bw_hold_low[p] = 1;
-    if (aborted_first) begin
-      send(x, 0, rand_range(1, 2048));
-      send(other, lead, tail);
-    end else begin
-      send(other, lead, tail);
-      send(x, 0, rand_range(1, 2048));
-    end
-    for (int i = 0; i < 3000 && !mac_idle(p); i++)
-      @(posedge core_clk);
-    wait_presented(p, what);
-    wait_cycles(100);
-    if (bw_frame_ends[p] % 2 != first_context)
-      model.fail($sformatf("%s: a frame ended on bw%0d while its ready was held low", what, p));
+    hold_two_frames(p, x, other, 0, lead, tail, target, aborted_first, what);
 
     // abort, then commands for every port while both frames wait
     watch_intake($sformatf("bw%0d_ready is held low with an aborted frame in context %0d", p,
@@ -459,15 +468,112 @@
     finish_phase(what);
   endtask
 
+  // Case C on one exchange index. The aborted write takes the lowest free index, so every index
+  // below the one under test must be held by an open write. The other write gives the second
+  // frame and stays open.
+  task automatic stall_index_round(int p, int index, int target, bit aborted_first,
+                                   inout wbm_exchange other, inout int other_ro);
+    wbm_exchange x;
+    wbm_exchange own;
+    int lead;
+    int tail;
+    string placement;
+    string what;
+    placement = aborted_first ? "ahead of" : "behind";
+
+    // open the write to abort, and the other one where no lower index holds it
+    x = new_write(p, 8192, 2);
+    if (other == null) begin
+      wait_answered("index sweep");
+      other = new_write(p, 8192, 2);
+      other_ro = 0;
+      wait_burst(other, "index sweep");
+    end
+    wait_burst(x, "index sweep");
+    what = $sformatf("buffer stall on port %0d, aborted rxid %0d in context %0d %s rxid %0d", p,
+                     x.rxid, target, placement, other.rxid);
+    $display("%t: %s", $realtime, what);
+    if (x.rxid != index)
+      model.fail($sformatf("%s: the write took rxid %0d, expected %0d", what, x.rxid, index));
+
+    // place both frames
+    lead = (bw_frame_ends[p] % 2 != (aborted_first ? target : 1 - target)) ? rand_range(1, 512) : 0;
+    tail = rand_range(1, 1024);
+    hold_two_frames(p, x, other, other_ro, lead, tail, target, aborted_first, what);
+    other_ro += lead + tail;
+
+    // abort, then commands for every port while both frames wait
+    watch_intake($sformatf("bw%0d_ready is held low with aborted rxid %0d in context %0d", p,
+                           index, target));
+    abort(x);
+    reject_write(p);
+    own = new_write(p, rand_range(1, 8192), 2);
+    for (int q = 0; q < PORTS; q++)
+      if (q != p)
+        reject_write(q);
+    wait_answered(what, 1000);
+    if (!intake_result(what)) begin
+      bw_hold_low[p] = 0;
+      wait_answered(what);
+    end else if (x.state == X_ENDED) begin
+      model.fail($sformatf("%s: the abort ended while its frame had not landed", what));
+    end else if (bw_valid[p] !== 1'b1) begin
+      model.fail($sformatf("%s: nothing is presented on bw%0d while its ready is held low", what,
+                           p));
+    end
+
+    // land both frames, then end the aborted write and the port's own write
+    bw_hold_low[p] = 0;
+    wait_ended(x, what);
+    if (own.state != X_ENDED) begin
+      wait_burst(own, what);
+      abort(own);
+      wait_ended(own, what);
+    end
+    wait_landed();
+  endtask
+
+  // Abort a write with a frame in each landing context on every exchange index of the port.
+  // Run from the top index down, so that the write to abort takes the lowest free index.
+  task automatic stall_index_sweep(int p);
+    wbm_exchange holders[$];
+    wbm_exchange other;
+    int other_ro;
+    string what;
+    what = $sformatf("index sweep on port %0d", p);
+    $display("%t: %s, rxid %0d down to 0", $realtime, what, EXCHANGES - 1);
+
+    // hold every index but the top one
+    for (int i = 0; i < EXCHANGES - 1; i++)
+      holders.push_back(new_write(p, 8192, 2));
+    foreach (holders[i]) begin
+      wait_burst(holders[i], what);
+      if (holders[i].rxid != i)
+        model.fail($sformatf("%s: holder %0d took rxid %0d", what, i, holders[i].rxid));
+    end
+
+    // abort on each index, then free the index below it
+    for (int index = EXCHANGES - 1; index >= 0; index--) begin
+      other = (index > 0) ? holders[index - 1] : null;
+      other_ro = 0;
+      stall_index_round(p, index, 1, index % 2, other, other_ro);
+      stall_index_round(p, index, 0, !(index % 2), other, other_ro);
+      abort(other);
+      wait_ended(other, what);
+    end
+    finish_phase(what);
+  endtask
+
   task automatic test_intake_stall();
     for (int p = PORTS - 1; p >= 0; p--)
       stall_xrdy_round(p);
     for (int p = PORTS - 1; p >= 0; p--)
       stall_buffer_round(p, p % 2);
-    for (int p = PORTS - 1; p >= 0; p--) begin
+    for (int p = PORTS - 1; p >= 1; p--) begin
       stall_context_round(p, 1, p % 2);
       stall_context_round(p, 0, !(p % 2));
     end
+    stall_index_sweep(0);
   endtask
 
   initial begin

@@ -8,7 +8,7 @@
       "pages": return 900.0;
       "errors": return 600.0;
       "abort_xrdy": return 300.0;
-      "intake_stall": return 700.0;
+      "intake_stall": return 1000.0;
       "reset_core": return 400.0;
       "reset_rx": return 600.0;
       "reset_mid": return 600.0;
