@@ -5,6 +5,27 @@ import argparse
 import pathlib
 import sys
 
+# Let a start follow the last word's load: the sequencer takes a grant while
+# the builder is busy, and the builder reports idle before the MAC takes the
+# last word
+BUSY_GRANT = [
+    (
+        "rtl/wbm_xrdy_builder.sv",
+        "  assign idle = !busy && !mac_xrdy_valid;\n",
+        "  assign idle = !busy;\n",
+    ),
+    (
+        "rtl/wbm_exchange_control.sv",
+        "          if (start_valid && xrdy_idle) begin\n",
+        "          if (start_valid) begin\n",
+    ),
+    (
+        "rtl/wbm_exchange_control.sv",
+        "        start_taken = start_valid && xrdy_idle;\n",
+        "        start_taken = start_valid;\n",
+    ),
+]
+
 # name: (place in the mutant list, [(file, text, replacement), ...], and
 # optionally the edits of a bad case that both copies get)
 MUTANTS = {
@@ -88,23 +109,30 @@ MUTANTS = {
                 "      if (!start) begin\n        frame_oxid <= oxid;\n      end\n",
             ),
         ],
+        BUSY_GRANT,
+    ),
+    # start inverted as the condition of the frame_length load
+    "xrdy_length_idle": (
+        "wbm_xrdy_builder.sv:52 u_port3.u_xrdy_builder.start in the logic of frame_length",
         [
             (
                 "rtl/wbm_xrdy_builder.sv",
-                "  assign idle = !busy && !mac_xrdy_valid;\n",
-                "  assign idle = !busy;\n",
-            ),
-            (
-                "rtl/wbm_exchange_control.sv",
-                "          if (start_valid && xrdy_idle) begin\n",
-                "          if (start_valid) begin\n",
-            ),
-            (
-                "rtl/wbm_exchange_control.sv",
-                "        start_taken = start_valid && xrdy_idle;\n",
-                "        start_taken = start_valid;\n",
+                "        frame_length <= length;\n      end\n",
+                "      end\n      if (!start) begin\n        frame_length <= length;\n      end\n",
             ),
         ],
+    ),
+    # xrdy_length_idle in the pair of xrdy_oxid_busy_grant
+    "xrdy_length_busy_grant": (
+        "wbm_xrdy_builder.sv:52 u_port3.u_xrdy_builder.start in the logic of frame_length (bad case)",
+        [
+            (
+                "rtl/wbm_xrdy_builder.sv",
+                "        frame_length <= length;\n      end\n",
+                "      end\n      if (!start) begin\n        frame_length <= length;\n      end\n",
+            ),
+        ],
+        BUSY_GRANT,
     ),
 }
 
