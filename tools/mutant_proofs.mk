@@ -97,7 +97,11 @@ $(eval $(call eq_mutant_rule,stage_len_load,wbm_translate,1))
 $(eval $(call miter_mutant_rule,store_header_holding,wbm_rx_side,1))
 $(eval $(call eq_mutant_rule,xrdy_oxid_idle,wbm_xrdy_pair,0))
 $(eval $(call eq_mutant_rule,xrdy_oxid_busy_grant,wbm_xrdy_pair,1))
+$(eval $(call eq_mutant_rule,xrdy_length_idle,wbm_xrdy_pair,0))
+$(eval $(call eq_mutant_rule,xrdy_length_busy_grant,wbm_xrdy_pair,1))
 
 .PHONY: prove-mutants prove-mutants-bad
-prove-mutants: prove-stage_len_hold prove-store_header_word prove-xrdy_oxid_idle
-prove-mutants-bad: prove-stage_len_load prove-store_header_holding prove-xrdy_oxid_busy_grant
+prove-mutants: prove-stage_len_hold prove-store_header_word prove-xrdy_oxid_idle \
+  prove-xrdy_length_idle
+prove-mutants-bad: prove-stage_len_load prove-store_header_holding prove-xrdy_oxid_busy_grant \
+  prove-xrdy_length_busy_grant
