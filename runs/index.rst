@@ -348,10 +348,10 @@ after the fix.
      - -
      - clean with the density rules; extra rules clean
      - -
-   * - Proof of the XFER_RDY builder's OX_ID mutant through the exchange control (32)
+   * - Proofs of the XFER_RDY builder's OX_ID and length mutants through the exchange control (32)
      - ``wbm_port``
-     - 20fb8c6
-     - RTL proof with the equivalence checker, and its bad case
+     - 20fb8c6, fdf8b3b
+     - RTL proofs with the equivalence checker, and their bad cases
      - -
      - -
      - -
