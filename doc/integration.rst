@@ -256,9 +256,9 @@ partition's fill assume these joins.
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
 figure comes from its sign-off run, and ``make ir-report`` (part of the
-hand-off) adds the two for each rail. In runs 30 (release 1.4) the
-partition's worst drop was 0.087% on ``VDD`` and 0.132% on ``VSS``, the
-top's 0.110% and 0.085%, and the sums 0.198% and 0.217% against 3%.
+hand-off) adds the two for each rail. In runs 31 (release 1.5) the
+partition's worst drop was 0.098% on ``VDD`` and 0.106% on ``VSS``, the
+top's 0.097% and 0.081%, and the sums 0.194% and 0.187% against 3%.
 
 Fill and density
 ----------------
@@ -343,7 +343,10 @@ NOR2, a NAND3, an ``a21oi``, an ``o21ai``, an XOR2, two inverters, a
 partition has 27 islands and the top 59, on a grid of about 150 um over
 the partition's core and over the top's spine and north strip. None
 stands in the channels between the partitions, in the west strip or over
-a memory, and no register lies more than 200 um from an island. The
+a memory. The plan bounds the reach at 200 um; in the released
+partition the farthest register lies 200.1 um from an island, over the
+page map's memory at the west end (release notes), and in the top
+145.2 um. The
 partition's islands are inside its layout, so the four slots have the
 same ones, named ``u_portP/spare_NN_ROLE`` from the top. The table in
 Spare cells as placed gives the counts and reach of the released layouts,

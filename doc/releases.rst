@@ -8,8 +8,8 @@ records, generated tables and notes only. To rebuild a release, check out
 its commit into a folder beside the locked limits and run ``make signoff``
 into an empty build folder, as its notes describe. From release 1.4 on,
 ``make release RUN_NAME="runs N"`` runs the whole release in order;
-release 1.4 itself was completed step by step after that command stopped
-at its first step (runs 30).
+releases 1.4 and 1.5 were completed step by step after that command
+stopped at its first step (runs 30, runs 31).
 
 Every earlier release is built by the scripts of its own commit. Release
 1.3's commit still holds the patch that turns its RTL back into release
@@ -62,3 +62,14 @@ commit builds both levels from its RTL in one step.
        its limit, both levels filled and checked with the kit's density
        rules, and one release command. Signed off at the release bars;
        the top's TopMetal2 supply stripes moved to a 52.71 um pitch.
+   * - 1.5
+     - 74c47a7
+     - runs 31 and 32
+     - `release_1.5.rst <release_1.5.rst>`_
+     - A base-layer revision that mends four RTL faults: ABORT_DONE
+       after the last XFER_RDY word, command intake behind a stalled
+       port, frame-store pointers and drop counts across a reset. Both
+       levels laid out again from the mended RTL, the partition
+       synthesized at high effort; both levels SIGNOFF PASS with the
+       extra and density rules and at the release bars. The partition's spare
+       reach is 200.1 um against the plan's 200 um.

@@ -8,12 +8,9 @@ not reached or the figure was not measured in that run.
 
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
-with. Its rows for both levels and for the metal-only rehearsal
-(``wbm_port_metal_eco``) come from the ``--record`` runs of runs 30: the
-partition's and the top's from the first release run (the top's failed
-only its electrical check, on the build before the slew fix, and the
-fixed top's release-bar run matched them), the rehearsal's from its run
-after the fix.
+with. Its rows for both levels come from the ``--record`` runs of runs 31,
+the first step of release 1.5's ``make release``, and the rehearsal's
+(``wbm_port_metal_eco``) from its ``--record`` run after it.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +345,16 @@ after the fix.
      - -
      - clean with the density rules; extra rules clean
      - -
+   * - Release 1.5: four RTL faults mended, both levels laid out again (31)
+     - both
+     - 74c47a7
+     - GDS with fill, both levels SIGNOFF PASS with the extra and density rules and at the release bars; flat in three modes; spare reach 200.1 um
+     - +0.306 and +1.116 (flat +0.485)
+     - 0
+     - +0.115 and +0.109 (flat +0.058)
+     - -
+     - clean with the density and extra rules
+     - 461,095 and 233,045
    * - Proofs of the XFER_RDY builder's OX_ID and length mutants through the exchange control (32)
      - ``wbm_port``
      - 20fb8c6, fdf8b3b
