@@ -66,6 +66,21 @@ Checks
   idle of the builder, a sequencer that waits on a stalled port) and sees
   the bench fail on each.
 
+Documents
+~~~~~~~~~
+
+- The interface specification corrects two sentences (the credits
+  returned around a core reset, and when a release is dropped) and gives
+  ten rules that a reader had to guess: the ring's busy answer to a header
+  in the cycle of a missing data word, the request's status field,
+  ``macP_rx_err`` on other words than ``eof``, the frames freed by a core
+  reset, the pages a burst is granted, the next burst of an aborted
+  exchange, reports held back, repeated frames, BUF_BASE's width, and when
+  BUF_BASE and PORT_ID may change. The design does not change for them.
+- The interface specification and the plan state what the mends change:
+  sections Abort, Where requests meet and Resets, the plan's hazards, its
+  crossings paragraph, its section Freeze and its section Verification.
+
 Layout
 ~~~~~~
 
