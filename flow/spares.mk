@@ -10,3 +10,5 @@ export SPARE_MIX = flop0:sg13g2_sdfrbpq_1:lo:0 flop1:sg13g2_sdfrbpq_1:lo:0 \
 export SPARE_TIE_ROW = 1
 export SPARE_PREFIX = spare_
 export SPARE_PITCH = 150
+# Points of a level's own islands beside the grid, x y in um; none by default
+export SPARE_POINTS =

@@ -184,6 +184,34 @@ foreach {rx0 ry0 rx1 ry1} $::env(SPARE_REGIONS) {
   }
 }
 
+# Add the level's own points, where the grid drops its points on a memory and
+# registers beside that memory's halo would otherwise lie near the bound
+set spare_points [expr {[info exists ::env(SPARE_POINTS)] ? $::env(SPARE_POINTS) : {}}]
+if {[llength $spare_points] % 2 != 0} {
+  utl::error FLW 966 "SPARE_POINTS needs x y pairs, not \"$spare_points\"."
+}
+foreach {px py} $spare_points {
+  set x [expr {round($px * $dbu)}]
+  set y [expr {round($py * $dbu)}]
+  set region {}
+  foreach {rx0 ry0 rx1 ry1} $::env(SPARE_REGIONS) {
+    set rx0 [expr {round($rx0 * $dbu)}]
+    set ry0 [expr {round($ry0 * $dbu)}]
+    set rx1 [expr {round($rx1 * $dbu)}]
+    set ry1 [expr {round($ry1 * $dbu)}]
+    if {$region eq {} && $x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+      set region [list $rx0 $ry0 $rx1 $ry1]
+    }
+  }
+  if {$region eq {}} {
+    utl::error FLW 967 "Spare point ($px, $py) lies outside every spare region."
+  }
+  if {[spare_inside $keepout $x $y]} {
+    utl::error FLW 968 "Spare point ($px, $py) falls on a memory or its keep-out."
+  }
+  lappend targets [concat [list $x $y] $region]
+}
+
 # Place each island on the nearest pair of rows with room for it
 set islands {}
 foreach target $targets {

@@ -39,7 +39,8 @@ spare-table-bad:
 	@$(spare_table) --level wbm_port $(SPARE_BAD_DIR)/6_final.def $(call spare_islands,wbm_port) $(SPARE_BOUND_UM) \
 	  > $(SPARE_BAD_DIR)/spare_table.log; status=$$?; cat $(SPARE_BAD_DIR)/spare_table.log; \
 	  if [ $$status -eq 0 ]; then echo "spare-table-bad: FAIL the layout without an island passed"; exit 1; fi
-	@grep -q "FAIL wbm_port: 26 islands where 27 are planned" $(SPARE_BAD_DIR)/spare_table.log || \
+	@planned=$(call spare_islands,wbm_port); \
+	  grep -q "FAIL wbm_port: $$((planned - 1)) islands where $$planned are planned" $(SPARE_BAD_DIR)/spare_table.log || \
 	  { echo "spare-table-bad: FAIL no message for the missing island"; exit 1; }
 	@echo "spare-table-bad: the layout without an island failed, as it must"
 

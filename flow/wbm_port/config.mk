@@ -70,12 +70,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Chains are stitched by location once the cells have places, and the spare
 # islands are placed after them on a grid over the whole core. The keep-out
-# is the memories' halo.
+# is the memories' halo. The grid drops both its points over the page map
+# memory at the west end, so one island of its own stands just north of that
+# memory's halo, where the page requester's registers lie.
 include $(WBM_PORT_DIR)/../spares.mk
 export SPARE_REGIONS = 10.08 11.34 2410.08 601.02
 export SPARE_KEEPOUT = 40
+export SPARE_POINTS = 150 255
 export SPARE_CLOCKS = core_clk rx_clk
-export SPARE_ISLANDS = 27
+export SPARE_ISLANDS = 28
 export POST_GLOBAL_PLACE_TCL = $(WBM_PORT_DIR)/after_global_place.tcl
 
 # The placed DEF and the timing reports are written after detailed placement.
