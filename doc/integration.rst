@@ -340,14 +340,12 @@ are fixed can be mended on the metal and via masks alone. They stand in
 islands of 19 cells: two scan flops, a 2-input multiplexer, two NAND2, two
 NOR2, a NAND3, an ``a21oi``, an ``o21ai``, an XOR2, two inverters, a
 ``buf_4`` and five tie cells (section Spare cells of the plan). The
-partition has 27 islands and the top 59, on a grid of about 150 um over
-the partition's core and over the top's spine and north strip. None
-stands in the channels between the partitions, in the west strip or over
-a memory. The plan bounds the reach at 200 um; in the released
-partition the farthest register lies 200.1 um from an island, over the
-page map's memory at the west end (release notes), and in the top
-145.2 um. The
-partition's islands are inside its layout, so the four slots have the
+partition has 28 islands and the top 59, on a grid of about 150 um over
+the partition's core and over the top's spine and north strip; one of the
+partition's stands off the grid, just north of the page map memory's halo,
+where the grid drops its points. None stands in the channels between the
+partitions, in the west strip or over a memory. The plan bounds the reach
+at 200 um. The partition's islands are inside its layout, so the four slots have the
 same ones, named ``u_portP/spare_NN_ROLE`` from the top. The table in
 Spare cells as placed gives the counts and reach of the released layouts,
 and the picture ``doc/images/wbm_port_spares.png`` shows them.

@@ -889,7 +889,12 @@ stitching, and before the clock tree and routing. Each level's region is
 divided evenly into columns and lines of about 150 um, and each grid point
 gets an island on the nearest pair of free rows. A grid point that falls on
 a memory or its halo (the partition's 40 um halo, and 10.08 um around the
-top's memories and partitions) is dropped. The islands are then locked in
+top's memories and partitions) is dropped. The partition's grid drops both
+of its points over the page map memory at the west end, so the partition
+adds one island of its own, placed the same way from the point (150 um,
+255 um) just north of that memory's halo, where the page requester's
+registers stand; it comes after the grid's islands and is ``spare_27``.
+The islands are then locked in
 place, so that later legalisation and repair do not move them, and their
 cells and tie nets are marked don't-touch, apart from the flops, which the
 tree builder must reach.
@@ -904,11 +909,11 @@ tree builder must reach.
      - Area
    * - partition
      - the whole core: 16 along the logic band at the north edge, 8 over
-       the page map and the contexts, and 3 more in the east column beside
-       FS1
-     - 27
-     - 513
-     - 8,181 um2
+       the page map and the contexts, 3 in the east column beside FS1,
+       and 1 just north of the page map's halo
+     - 28
+     - 532
+     - 8,484 um2
    * - top
      - the spine (2 x 17) and the north strip (18 along the band south of
        the free-list memories, 7 east of them)
@@ -937,8 +942,9 @@ Each island's two flops hang on the clock of the register nearest to the
 island, joined to that clock's port net before the tree is built. The tree
 builder then balances them with the other registers of the domain, and a
 change that uses them leaves the tree as it is. In the partition 24
-islands are on ``core_clk`` and 3 on ``rx_clk`` (``spare_13``,
-``spare_14`` and ``spare_17`` in the receive region). At the top 47 are on
+islands are on ``core_clk`` and 4 on ``rx_clk`` (``spare_13``,
+``spare_17``, ``spare_20`` and ``spare_23``, along the north band over the
+receive side). At the top 47 are on
 ``core_clk`` and 12 on ``ring_clk``. The top has no ``rxP_clk`` registers,
 so a new receive-side register goes into the partition, on one of its
 ``rx_clk`` islands.
