@@ -929,9 +929,9 @@ centre of its nearest island. A grid cell of 150 um puts every point within
 and memory edges push aside. The table in Spare cells as placed gives the
 figures of the final layouts.
 
-In the partition the spares add 1.1 points of utilization, from 52.1% to
-53.2% after placement on the frozen outline, which stays within the
-plan's 52% +- 2. At the top the spares are 7.3% of the standard-cell area.
+In the partition the spares add 1.1 points of utilization, from 52.2% to
+53.3% after placement (runs 34) on the frozen outline, which stays within the
+plan's 52% +- 2. At the top the spares are 7.6% of the standard-cell area.
 The top's registers are spread thinly over the spine and the north strip,
 so there the bound, not the cell count, sets the number of islands.
 

@@ -9,7 +9,8 @@ its commit into a folder beside the locked limits and run ``make signoff``
 into an empty build folder, as its notes describe. From release 1.4 on,
 ``make release RUN_NAME="runs N"`` runs the whole release in order;
 releases 1.4 and 1.5 were completed step by step after that command
-stopped at its first step (runs 30, runs 31).
+stopped at its first step (runs 30, runs 31), and release 1.6 passed it
+end to end (runs 34).
 
 Every earlier release is built by the scripts of its own commit. Release
 1.3's commit still holds the patch that turns its RTL back into release
@@ -73,3 +74,11 @@ commit builds both levels from its RTL in one step.
        synthesized at high effort; both levels SIGNOFF PASS with the
        extra and density rules and at the release bars. The partition's spare
        reach is 200.1 um against the plan's 200 um.
+   * - 1.6
+     - fab7589
+     - runs 33 and 34
+     - `release_1.6.rst <release_1.6.rst>`_
+     - Both levels laid out again with one more spare island in the
+       partition, beside the page map memory's halo, which brings its
+       spare reach to 158.5 um. RTL, testbench and constraints are 1.5's.
+       ``make release`` passed every step.

@@ -8,8 +8,8 @@ not reached or the figure was not measured in that run.
 
 ``runs/signoff.csv`` is written by the sign-off command when a run is given
 ``--record``, and holds the main figures that the next runs are compared
-with. Its rows for both levels come from the ``--record`` runs of runs 31,
-the first step of release 1.5's ``make release``, and the rehearsal's
+with. Its rows for both levels come from the ``--record`` runs of runs 34,
+the first step of release 1.6's ``make release``, and the rehearsal's
 (``wbm_port_metal_eco``) from its ``--record`` run after it.
 
 .. list-table::
@@ -365,3 +365,23 @@ the first step of release 1.5's ``make release``, and the rehearsal's
      - -
      - -
      - -
+   * - Release 1.6 first run: the partition's own spare island; make release stopped at the pin orders (33)
+     - both
+     - a4eac2b
+     - GDS with fill, both levels SIGNOFF PASS with the extra and density rules and at the release bars; rehearsal; flat in three modes; spare reach 158.5 um; stopped at the committed pin orders (read-return stage placement)
+     - +0.454 and +0.982 (flat +0.324)
+     - 0
+     - +0.118 and +0.118 (flat +0.045)
+     - -
+     - clean with the density and extra rules
+     - 462,694 and 236,395
+   * - Release 1.6: make release end to end (34)
+     - both
+     - fab7589
+     - every step of make release passed; final DEFs identical to runs 33's
+     - +0.454 and +0.982 (flat +0.324)
+     - 0
+     - +0.118 and +0.118 (flat +0.045)
+     - -
+     - clean with the density and extra rules
+     - 462,694 and 236,395

@@ -11,25 +11,21 @@ partition, `wbm_port`, hardened once and placed four times.
 <img src="doc/images/cedar_wbm_routed.png" width="360" alt="The routed top level: four partitions stacked north to south, the free list in the north strip and the spine on the east side">
 <img src="doc/images/cedar_wbm_spares.png" width="360" alt="The top's cells with its 59 spare islands highlighted in the spine and the north strip">
 
-Release 1.5 hands over both levels laid out again from RTL that mends
-four faults against the requirements and the interface specification: an
-abort's ABORT_DONE now follows the MAC's take of the exchange's last
-XFER_RDY word, a stalled MAC or buffer port no longer stops command intake
-for the other ports, a reset asserted next to a clock edge can no longer
-split a frame-store pointer and close a port, and a receive reset can no
-longer make NO_CREDIT or CLOSED_DROP read a count the port never held.
-Each fault has a test that fails on release 1.4's RTL. Its sign-off inputs
-are those of commit 74c47a7, and its figures come from runs 31:
-`make release RUN_NAME="runs 31"` from a clean checkout of that commit
-into an empty build folder, which passed both levels' whole sign-off with
-the kit's extra and density rules and then stopped at its first step on
-the spare table (the partition's farthest register lies 200.1 um from a
-spare island, 0.1 um over the plan's bound; see Open). The release's
-remaining steps ran by hand on the same build: both levels SIGNOFF PASS
-at the release bars, flat timing, the rehearsal, the tables and the
-hand-off. The pictures are the
-routed top, its cells with the spare islands highlighted, and a filled
-corner of the partition.
+Release 1.6 hands over both levels laid out again with one more spare
+island in the partition, beside the page map memory's halo, so that every
+register of both levels lies within the plan's 200 um of a spare island.
+The RTL, testbench, constraints, outlines, pins and pin orders are release
+1.5's, whose RTL mends four faults against the requirements and the
+interface specification (ABORT_DONE after the last XFER_RDY word, command
+intake behind a stalled port, frame-store pointers and drop counts across
+a reset). Its sign-off inputs are those of commit fab7589, and its figures
+come from runs 34: `make release RUN_NAME="runs 34"` from a clean checkout
+of that commit into an empty build folder, which passed every step: both
+levels' whole sign-off with the kit's extra and density rules and every
+project script (`make signoff`), both levels SIGNOFF PASS at the release
+bars, the rehearsal, flat timing, the tables and the hand-off. The
+pictures are the routed top, its cells with the spare islands
+highlighted, and a filled corner of the partition.
 [doc/releases.rst](doc/releases.rst) lists the releases.
 
 <img src="doc/images/wbm_port_fill.png" width="360" alt="A corner of the filled partition: Activ fill squares and Metal5 fill beside the page map memory's halo, with the rows of cells on the left">
@@ -38,25 +34,25 @@ corner of the partition.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.306 ns; top +1.116 ns; flat +0.485 ns in func, +0.382 ns in the flows' mode | runs 31, 74c47a7 |
-| Hold, fast corner | slack >= 0 | partition +0.115 ns; top +0.109 ns; flat +0.058 ns | runs 31, 74c47a7 |
-| Landing of a 2048-byte frame | 280 cycles | 266 | runs 31, 74c47a7 |
-| Header to first buffer write | 12 cycles | 9 | runs 31, 74c47a7 |
-| Partition port budgets, four slots | every group, 50 ps inside its limit | all 1,542 flat rows pass in func, shift and the flows' mode; least margin 114 ps (command, page grant and register inputs) | runs 31, 74c47a7 |
-| Skew across partition ports | 300 ps | 200 ps (worst group, `rsp_ready` input of `u_port2`, flat) | runs 31, 74c47a7 |
-| Partition cells | 16,000 planned (32,000 locked) | 16,702 after synthesis (15,937 logic cells, 4,187 registers); the layout adds 513 spare cells | runs 31, 74c47a7 |
-| Top cells | 13,000 planned (26,000 locked) | 6,275 after synthesis (5,899 logic cells); the layout adds 1,121 spare cells; 73,083 with four partitions after synthesis, 109,279 placed | runs 31, 74c47a7 |
-| Partition utilization, cells over core less memories | 52% +- 2 | 53.3% after placement with the spares, at 2,420.16 x 612.36 um | runs 31, 74c47a7 |
-| Channels between partitions | 30 um at most | 20.16 um | runs 31, 74c47a7 |
-| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 31, 74c47a7 |
-| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.106%, top 0.097%, sum 0.194% (VDD, the larger sum) | runs 31, 74c47a7 |
-| Density of each layer | the kit's bounds | every layer of both levels inside them; closest the partition's GatPoly at 15.51% (minimum 15%) and the top's Activ at 36.06% (minimum 35%) (`doc/density.rst`) | runs 31, 74c47a7 |
-| Power, typical workload | none | partition 26.2 mW, top 120.1 mW | runs 31, 74c47a7 |
-| DRC and LVS | clean, with the kit's density rules | both levels clean with the density and the kit's extra rules, and at the release bars; the rehearsal with the density and extra rules | runs 31, 74c47a7 |
-| Spare islands, reach and use | every register within 200 um of an island | partition 27 islands, 200.1 um, missed by 0.1 um; top 59 islands, 145.2 um; all free | runs 31, 74c47a7 |
-| Metal-only rehearsal on the partition | SIGNOFF PASS with base layers, logic, ports, pins, pin order and outline frozen | SIGNOFF PASS, 31 checks, with the density rules on the filled partition; 0 cells added, removed, resized or moved, 4 nets rerouted, the fill made again; setup and hold as the base partition | runs 31, 74c47a7 |
-| Line and branch coverage | 90% | partition 99.4% and 98.9%; top 99.1% and 98.7% (all RTL) | runs 31, 74c47a7 |
-| Mutants caught | 85% of all, 70% of control | at the release bars: partition 28 of 30 and 17 of 20; top 30 of 30 and 17 of 20; partition 18 of 20 in control from commit 533bb59 | runs 31, 74c47a7; 533bb59 |
+| Core clock, slow corner with 5% OCV | 9.524 ns, slack >= 0 | partition +0.454 ns; top +0.982 ns; flat +0.324 ns in func, +0.189 ns in the flows' mode | runs 34, fab7589 |
+| Hold, fast corner | slack >= 0 | partition +0.118 ns; top +0.118 ns; flat +0.045 ns | runs 34, fab7589 |
+| Landing of a 2048-byte frame | 280 cycles | 266 | runs 34, fab7589 |
+| Header to first buffer write | 12 cycles | 9 | runs 34, fab7589 |
+| Partition port budgets, four slots | every group, 50 ps inside its limit | all 1,542 flat rows pass in func, shift and the flows' mode; least margin 133 ps (command, page grant and register inputs) | runs 34, fab7589 |
+| Skew across partition ports | 300 ps | 266 ps (worst group, command, page grant and register inputs of `u_port1`, flat) | runs 34, fab7589 |
+| Partition cells | 16,000 planned (32,000 locked) | 16,702 after synthesis (15,937 logic cells, 4,187 registers); the layout adds 532 spare cells | runs 34, fab7589 |
+| Top cells | 13,000 planned (26,000 locked) | 6,275 after synthesis (5,899 logic cells); the layout adds 1,121 spare cells; 73,083 with four partitions after synthesis, 110,220 in the layouts | runs 34, fab7589 |
+| Partition utilization, cells over core less memories | 52% +- 2 | 53.3% after placement with the spares, at 2,420.16 x 612.36 um | runs 34, fab7589 |
+| Channels between partitions | 30 um at most | 20.16 um | runs 34, fab7589 |
+| Die outline | near-square, 7,845,300 um2 at most | 2,770.56 x 2,831.64 um (7,845,229 um2) | runs 34, fab7589 |
+| Static IR drop per rail | 2.0% partition, 1.0% top, 3% summed | partition 0.117%, top 0.080%, sum 0.197% (VSS, the larger sum) | runs 34, fab7589 |
+| Density of each layer | the kit's bounds | every layer of both levels inside them; closest the partition's GatPoly at 15.50% (minimum 15%) and the top's Activ at 36.04% (minimum 35%) (`doc/density.rst`) | runs 34, fab7589 |
+| Power, typical workload | none | partition 26.1 mW, top 119.9 mW | runs 34, fab7589 |
+| DRC and LVS | clean, with the kit's density rules | both levels clean with the density and the kit's extra rules, and at the release bars; the rehearsal with the density and extra rules | runs 34, fab7589 |
+| Spare islands, reach and use | every register within 200 um of an island | partition 28 islands, 158.5 um; top 59 islands, 146.7 um; all free | runs 34, fab7589 |
+| Metal-only rehearsal on the partition | SIGNOFF PASS with base layers, logic, ports, pins, pin order and outline frozen | SIGNOFF PASS, 31 checks, with the density rules on the filled partition; 0 cells added, removed, resized or moved, 4 nets rerouted, the fill made again; setup and hold as the base partition | runs 34, fab7589 |
+| Line and branch coverage | 90% | partition 99.4% and 98.9%; top 99.1% and 98.7% (all RTL) | runs 34, fab7589 |
+| Mutants caught | 85% of all, 70% of control | at the release bars: partition 28 of 30 and 18 of 20; top 30 of 30 and 17 of 20 | runs 34, fab7589 |
 
 The flat figures read each level's own sign-off extraction, never the
 flows'. The landing and header figures come from the testbench's workload
@@ -108,21 +104,19 @@ early sign-off of both levels, the proof of the partition's quota answer
 and its bad case, the budget views, the reset-window check and its bad
 cases, and the bad cases of the floorplan rule check, its spare-flop rule,
 the spare table and the density table. A local run of `.ci/run` with an
-empty HOME took 9 minutes 59 seconds (17 of 17 passing, the slowest check
-597 s) at commit fd950fc, beside the top's release-bar run of runs 31,
-within the 20 minutes that CI aims at. A first run at 20fb8c6, before case C of
-`intake_stall` and the builder's proofs, took 12 minutes 33 seconds, 17
-of 17 passing. The commits after fd950fc change only documents, tables
-and pictures.
+empty HOME took 11 minutes 3 seconds (17 of 17 passing, the slowest check
+660 s) at commit a4eac2b, beside the first step of runs 33's release run,
+within the 20 minutes that CI aims at. The commits after a4eac2b change
+only documents, tables and pictures.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
-files. In runs 31, the first step of `make release` (`make signoff` with
-12 sign-off threads, both levels built and signed off with the kit's extra
-DRC rules) took 88 minutes, most of it in the top's sign-off, whose drc
-took 52 minutes; the two sign-offs at the release bars took 34 minutes
-together on the same build, and the rehearsal's change and sign-off
-took 20 minutes.
+files. In runs 34, `make release` with 12 sign-off threads took 2 hours 19 minutes:
+its first step (`make signoff`, both levels built and signed off with the
+kit's extra DRC rules, and the project's scripts) took 73 minutes, the two
+sign-offs at the release bars 34 minutes, and the rehearsal's change and
+sign-off 20 minutes; the tables took 12 minutes, most of it in the
+density deck.
 
 ## Documents
 
@@ -137,11 +131,10 @@ took 20 minutes.
   clocks, resets and supplies, keep-outs, metal-only changes, known limits,
   and the pin orders of each slot and of the read-return bus
 - [doc/spare_cells.rst](doc/spare_cells.rst): the generated table of the
-  spare islands as placed, still of release 1.4's layouts, because the
-  table is not written on a layout that misses the reach; the plan's
-  section Spare cells gives their design, and the integration notes'
-  section Metal-only changes their use
-- [doc/release_1.5.rst](doc/release_1.5.rst),
+  spare islands as placed; the plan's section Spare cells gives their
+  design, and the integration notes' section Metal-only changes their use
+- [doc/release_1.6.rst](doc/release_1.6.rst),
+  [doc/release_1.5.rst](doc/release_1.5.rst),
   [doc/release_1.4.rst](doc/release_1.4.rst),
   [doc/release_1.3.rst](doc/release_1.3.rst),
   [doc/release_1.2.rst](doc/release_1.2.rst),
@@ -155,8 +148,8 @@ took 20 minutes.
 
 ## Status
 
-Figures in the table come from runs 31, the release 1.5 run, whose
-layouts were built by `make release` at commit 74c47a7. Runs 10 and 11 are
+Figures in the table come from runs 34, the release 1.6 run, whose
+layouts were built by `make release` at commit fab7589. Runs 10 and 11 are
 the first whole sign-off runs of the partition and the top, runs 12
 rebuilt both levels after the first RTL change made since freeze, runs 13
 and 14 signed that rebuild off, runs 15 to 17 closed the flows'-mode
@@ -168,11 +161,17 @@ specified and tested the quota change, runs 25 made it on the top's spare
 metal, runs 26 is release 1.3, runs 27 proved the partition's quota
 answer, runs 28 built both levels against the partition's budgets, runs
 29 measured the unfilled density, runs 30 is release 1.4, runs 31 is
-release 1.5, and runs 32 proved the transfer-ready builder's surviving
-mutants. The release notes list what was released and every known limit.
+release 1.5, runs 32 proved the transfer-ready builder's surviving
+mutants, runs 33 laid out the partition with its own spare island beside
+the page map, and runs 34 is release 1.6. The release notes list what was released and every known limit.
 
 Closed:
 
+- Release 1.6 (runs 33 and 34): the partition's spare reach, 158.5 um
+  against the plan's 200 um, with one island of the partition's own just
+  north of the page map memory's halo, where the grid drops its points.
+  Both levels laid out again; `make release` passed every step in runs
+  34, `make signoff` included, so no miss stands in `signoff/pending`.
 - Release 1.5 (runs 31): the four faults of release 1.4's RTL mended,
   each with a test that fails on release 1.4's RTL and passes
   (`abort_xrdy`, `intake_stall`, and the reset-window check), and both
@@ -206,8 +205,8 @@ Closed:
 - The reset-window check (`make reset-window`), in CI with its bad cases,
   which put back each mended reset fault.
 - Port budgets with margin, met by the top's own flow, and every port
-  group inside its limit in every mode, corner and slot (at least 114 ps,
-  runs 31).
+  group inside its limit in every mode, corner and slot (at least 133 ps,
+  runs 34).
 - Fill and density: metal fill in each level's database, Activ and the
   partition's TopMetal2 fill in the GDS, every layer of both levels inside
   the kit's density bounds (`doc/density.rst`), and the metal-only stage
@@ -216,11 +215,12 @@ Closed:
   pins with a bad case that fails on a copy without the check (runs 27).
 - Earlier releases stay buildable from their own commits: release 1.4
   from e565a6d, release 1.3 (with its quota edit and two-step build) from
-  5aa286e. Release 1.5 needs no ECO script or metal-only edit beyond its
+  5aa286e. Release 1.6 needs no ECO script or metal-only edit beyond its
   flow's own stages.
-- Spare cells: 27 islands in the partition and 59 in the top's spine and
-  north strip, placed by a stage of each level's flow before the clock
-  tree (the partition's reach is listed under Open). The generated table
+- Spare cells: 28 islands in the partition (27 on its grid and one beside
+  the page map's halo) and 59 in the top's spine and north strip, placed
+  by a stage of each level's flow before the clock tree, every register
+  within 200 um of one (runs 34). The generated table
   `doc/spare_cells.rst` gives the spares that each change uses and fails
   on a layout with an island taken out or on a change that names other
   spares than the layout uses.
@@ -231,7 +231,7 @@ Closed:
 - Flat timing of both levels on sign-off's extraction, in func, shift and
   the flows' mode at the slow and fast corners, every partition port
   group in all four slots within budget (`runs/flat_summary.txt`, runs
-  31). Scan shift through every chain at both levels, and the four-state
+  34). Scan shift through every chain at both levels, and the four-state
   reset check.
 - The hand-off (`make handoff`) with its manifest, the one-abstract check
   of the four slots, the IR report with the sum per rail, and the pin
@@ -242,8 +242,8 @@ Closed:
   partition, 30 and 99 are proved equal where the partition reads their
   units (runs 20's proofs, run again on this RTL), and 111, the
   transfer-ready builder's OX_ID load, is proved equal through the
-  exchange control (runs 32); 93 is caught by `intake_stall` from commit
-  533bb59. In the top's draw, 99 (the write path's restart pointer) is
+  exchange control (runs 32); 93 is caught by case C of `intake_stall`,
+  which release 1.6's sign-off inputs hold. In the top's draw, 99 (the write path's restart pointer) is
   proved equivalent at the level's ports (runs 20's proof, run again),
   and 98, the builder's length load, is proved equal through the exchange
   control (runs 32). The top's 108 is listed under Open.
@@ -251,26 +251,17 @@ Closed:
 
 Open:
 
-- The partition's spare reach is 200.1 um, 0.1 um over the plan's bound
-  of 200 um: the island grid leaves no island over the page map's memory
-  at the west end, where the new placement put the page requester's grant
-  buffer registers (runs 31). The spare table and the check of the
-  rehearsal's edit against it fail on this layout, which stopped
-  `make release` at its first step; the release's other steps ran by hand
-  on the same build. A new layout with another island grid, and both
-  whole sign-offs again, did not fit the time left.
-- `make release` has not yet passed end to end: in runs 31 it stopped at
-  step 1 on the spare reach alone, after both levels' whole sign-off had
-  passed.
-- The partition's setup slack fell from +0.652 ns to +0.306 ns, on the
-  page-grant input `alloc_gnt_page[3]` to the grant registers at the west
-  end, and the top's from +1.222 ns to +1.116 ns on the `rel_valid` input
-  to the release queue (release notes).
-- Release 1.5's sign-off inputs hold the testbench before case C of
-  `intake_stall`, so at the release bars the partition's control draw
-  counts mutant 93 as a survivor (17 of 20); commit 533bb59 adds the case,
-  and sign-off's bench, mutants, coverage and gate-level checks pass at
-  both levels on it (18 of 20 in the partition's control draw).
+- Setup fell against release 1.5 with the top's clock tree built again on
+  the new partition views: the top from +1.116 ns to +0.982 ns and flat
+  func from +0.485 ns to +0.324 ns (the partition alone rose from +0.306
+  ns to +0.454 ns). The partition's mean `core_clk` insertion now lies up
+  to 0.180 ns after the top's (`u_port1`), which raised the port skew from
+  200 ps to 266 ps against the limit of 300 ps. All pass (release notes).
+- `make release` checks the committed pin orders, which also give the
+  placement of the top's read-return stage cells, against the layouts, so
+  a new top layout needs that file written again and a second release
+  run: runs 33 stopped there on 12 placement lines, and runs 34 rebuilt
+  identical layouts from the commit with the new file and passed.
 - Mutant 108 of the top's draw (the write path's land pointer toggle)
   survives: it changes only `bw0_data` while `bw0_valid` is low, which the
   interface specification leaves undefined, so no test can catch it, and
