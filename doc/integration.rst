@@ -256,9 +256,9 @@ partition's fill assume these joins.
 The static IR-drop limit of 3% for each rail is shared out as 2.0% inside
 the partition and 1.0% at the top, because the two drops add. Each level's
 figure comes from its sign-off run, and ``make ir-report`` (part of the
-hand-off) adds the two for each rail. In runs 31 (release 1.5) the
-partition's worst drop was 0.098% on ``VDD`` and 0.106% on ``VSS``, the
-top's 0.097% and 0.081%, and the sums 0.194% and 0.187% against 3%.
+hand-off) adds the two for each rail. In runs 34 (release 1.6) the
+partition's worst drop was 0.079% on ``VDD`` and 0.117% on ``VSS``, the
+top's 0.090% and 0.080%, and the sums 0.169% and 0.197% against 3%.
 
 Fill and density
 ----------------
