@@ -104,10 +104,10 @@ early sign-off of both levels, the proof of the partition's quota answer
 and its bad case, the budget views, the reset-window check and its bad
 cases, and the bad cases of the floorplan rule check, its spare-flop rule,
 the spare table and the density table. A local run of `.ci/run` with an
-empty HOME took 11 minutes 3 seconds (17 of 17 passing, the slowest check
-660 s) at commit a4eac2b, beside the first step of runs 33's release run,
-within the 20 minutes that CI aims at. The commits after a4eac2b change
-only documents, tables and pictures.
+empty HOME took 11 minutes 32 seconds (17 of 17 passing, the slowest check
+688 s) at commit 2ac10bd, within the 20 minutes that CI aims at; a run at
+a4eac2b, beside the first step of runs 33's release run, took 11 minutes
+3 seconds, 17 of 17 passing.
 
 `build/` is not part of the repository. Make it a link to a folder with
 room for the layouts if you like; every result is rebuilt from committed
